@@ -40,7 +40,7 @@ The changes that followed (shared multipliers, the four-phase observation handsh
      - Reset synchronizers on a scan chain clear their domain during shift.
      - medium
      - In test mode each reset comes from its pin. Reset and crossing synchronizer flops are left off the chains.
-     - Structural check of the chains in the floorplan and scan check; scan shift simulation (planned with the first routed netlist)
+     - Structural check of the chains in the floorplan and scan check; scan shift simulation through every chain on the final netlist (``make test-scan``)
    * - DR6
      - With u_profile at mid-height, the pin channel of u_aligned enters the PLL keep-out by 16 um.
      - medium

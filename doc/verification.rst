@@ -105,7 +105,7 @@ You can also build it by hand with the kit's SRAM models and the behavioral mode
 What is not checked
 -------------------
 
-* Scan shift. The ``test_clock`` run holds scan_en and scan_in at 0, and scan_out is judged only by the edge check. Windows are not read in test mode, because the memories are disabled, and the refit that its capture starts is not judged beyond ALIGN.
+* Scan shift in the bench. The ``test_clock`` run holds scan_en and scan_in at 0, and scan_out is judged only by the edge check. Windows are not read in test mode, because the memories are disabled, and the refit that its capture starts is not judged beyond ALIGN. Shift through the chains is tested on the layout's netlist instead (see Scan shift test below).
 * Unknown values. Verilator simulates two states, so the checks for unknown outputs after reset have force only in a four-state simulator.
 * The internal basis rows, factor and equalizer taps, which are seen only through the published coefficients.
 * The aligned buffer outside the aligned range, which the model leaves undefined.
@@ -143,3 +143,39 @@ Each survivor was examined for a behaviour at the ports that a better test could
      - Loads two factor-row registers half a cycle early with the same data; no reader is waiting on them in any run. Shown by schedule and measurement, not proved.
    * - The first-element tag stuck at 1 at a rotation unit's stage 2
      - Loads five exponent registers on every element instead of the first, always with the value they already hold, because a rotation's context entry is written only by its first element. Shown from the RTL; a Yosys comparison left those five registers undecided, so it is not a proof.
+
+Scan shift test
+---------------
+
+The chains exist only in the layout, so ``make test-scan`` shifts a pattern through all 16 of them on the final gate-level netlist in Icarus Verilog, with four-state values and the kit's cells modelled from their Liberty functions.
+A script first traces each chain from scan_in to scan_out and compares its length, first flop and last flop with the layout's chain report.
+Every scan_out must then repeat its scan_in exactly that many clk_test cycles later, with no unknown bit once the chain is flushed.
+The test has no delays, so it checks the chains' connections and not their shift timing, which the sign-off command times in the shift mode.
+``make test-scan-negative`` breaks six chains in a copy of the netlist (swapped, tied, inverted, shortened and fed from a memory) and passes only if the test fails exactly those chains.
+``tests/scan/README.rst`` gives the details.
+
+Layout checks of the project
+----------------------------
+
+``make signoff-own`` measures what the sign-off command does not, on the final database with its extracted parasitics, one corner per OpenROAD session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - Clock insertion delay, latest register, each clock, both modes, slow, typical and fast corners
+     - 2.7 ns
+   * - Clock skew between registers, each clock, both modes, every corner
+     - 0.6 ns
+   * - clk_core and clk_tx insertion at the registers that cross between them, mean gap, every corner
+     - 0.5 ns
+   * - Hold buffers as a share of standard-cell area, in total and by launching and capturing clock
+     - 8%
+   * - Utilization as the floorplan defines it
+     - 70% at most, 52% at the floorplan
+   * - Clock-pin slew
+     - judged only if the constraints set a clock transition limit, which they do not
+
+Macro clock pins are reported but left out of the skew, because the memories are clocked early on purpose.
+``make test-checks`` runs each check on a small netlist in ``tests/cases/clock_checks`` and requires it to pass on good inputs and fail on each bad one.

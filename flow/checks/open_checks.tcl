@@ -1,0 +1,97 @@
+# Timing view for the own checks
+
+if {![info exists ::checks_open]} {
+  set corner $::env(CHECK_CORNER)
+  set mode $::env(CHECK_MODE)
+  set ::check_failures {}
+
+  # Refuse missing inputs
+  # A missing database or SPEF must end the session, because the checks below would otherwise measure nothing and pass.
+  if {![file readable $::env(CHECK_DB)]} {
+    puts "checks $mode $corner: FAIL (no database at $::env(CHECK_DB))"
+    exit 1
+  }
+  set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+  if {$spef ne "" && ![file readable $spef]} {
+    puts "checks $mode $corner: FAIL (no SPEF at $spef)"
+    exit 1
+  }
+
+  # Load one corner
+  set ::env(CORNERS) $corner
+  set stage_input $::env(CHECK_DB)
+  source $::env(PROJECT_ROOT)/flow/scripts/open_design.tcl
+  source $::env(RC_TCL)
+  set block [ord::get_db_block]
+
+  # Record transition limits while the SDC is read
+  # The SDC's own set_max_transition calls are the only source of a clock-path slew limit, so each call is logged before it is passed on.
+  set ::transition_limits {}
+  rename ::set_max_transition ::checks_set_max_transition
+  proc ::set_max_transition {args} {
+    lappend ::transition_limits $args
+    uplevel 1 [list ::checks_set_max_transition {*}$args]
+  }
+  set ::clock_tree_built 1
+  set ::sdc_file $::env([string toupper $mode]_SDC)
+  read_sdc $::sdc_file
+
+  # Read or estimate parasitics
+  if {$spef ne ""} {
+    read_spef $spef
+    set ::parasitics "read from [file tail $spef]"
+  } else {
+    estimate_parasitics -placement
+    set ::parasitics "placement estimate, so every figure is an estimate"
+  }
+  source $::env(PROJECT_ROOT)/flow/scripts/clock_tools.tcl
+  set ::checks_open 1
+}
+
+# Mean of the early and late rise arrival at a pin
+proc mean_arrival_at {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+# Register clock pins that no clock reaches
+# Memory BIST clock pins are tied off by design, so they are left out.
+proc unclocked_registers {} {
+  set names {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[llength [get_property $pin clocks]] == 0 && ![string match *BIST* $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Limit from the environment or the default
+proc check_limit {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Print a check's verdict for this session
+# A standalone run exits here with the verdict, and a session of several checks exits after the last one.
+proc finish_check {name failures} {
+  set tag "$name $::mode $::corner"
+  if {[llength $failures] == 0} {
+    puts "$tag: PASS"
+    set verdict 0
+  } else {
+    foreach failure $failures {
+      puts "$tag failure: $failure"
+    }
+    puts "$tag: FAIL"
+    set verdict 1
+  }
+  if {![info exists ::check_session]} {
+    exit $verdict
+  }
+  if {$verdict} {
+    lappend ::check_failures $name
+  }
+}

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Cases of the own checks
+
+set -uo pipefail
+out=${TEST_OUT:-build/checks/tests}
+cases=tests/cases/clock_checks
+script_dir=$(dirname "$0")
+rm -rf "$out"
+mkdir -p "$out"
+all="clock_tree clock_match hold_buffers utilization clock_slew"
+
+# Build the small case
+echo "[test-checks] building the case databases"
+if ! CASE_DIR=$out/cases openroad -exit -no_init "$cases/build_case.tcl" > "$out/build_case.log" 2>&1 \
+   || [ ! -f "$out/cases/good.odb" ]; then
+  tail -n 20 "$out/build_case.log"
+  echo "test-checks: FAIL (case databases not built)"
+  exit 1
+fi
+export FUNC_SDC=$cases/func.sdc SHIFT_SDC=$cases/shift.sdc
+printf 'not a database\n' > "$out/cases/broken.odb"
+
+# Run one case and compare every check's verdict
+# A case passes only when the run's exit and each selected check's last line agree with the expected verdict.
+wrong=0
+run_case() {
+  local name=$1 expect=$2 selection=$3
+  shift 3
+  local log=$out/$name.log
+  env CHECKS="$selection" CHECK_OUT="$out/$name" "$@" bash "$script_dir/signoff_own.sh" > "$log" 2>&1
+  local status=$?
+  local agreed=1
+  if { [ $expect = PASS ] && [ $status -ne 0 ]; } || { [ $expect = FAIL ] && [ $status -eq 0 ]; }; then
+    agreed=0
+  fi
+  for check in $selection; do
+    [ "$(tail -n 1 "$out/$name/$check.log" 2>/dev/null)" = "$check: $expect" ] || agreed=0
+  done
+  if [ $agreed -eq 1 ]; then
+    echo "[test-checks] $name: expected $expect, got it"
+  else
+    echo "[test-checks] $name: expected $expect, got exit $status"
+    tail -n 8 "$log" | sed 's/^/    /'
+    wrong=$((wrong + 1))
+  fi
+  for check in $selection; do
+    grep -hE "failure:" "$out/$name/$check.log" 2>/dev/null | head -n 1 | sed 's/^/    /'
+  done
+}
+
+good=$out/cases/good.odb
+
+# Cases that must pass
+run_case good_estimate PASS "$all" CHECK_DB=$good CHECK_SPEF=
+run_case good_spef PASS "clock_tree clock_match" CHECK_DB=$good CHECK_SPEF=$out/cases/good.spef CHECK_CORNERS=slow
+run_case slew_within_limit PASS clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=fast CASE_CLOCK_TRANSITION=1.0
+
+# Cases that must fail
+run_case skew_limit FAIL clock_tree CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CLOCK_SKEW_LIMIT=0.01
+run_case insertion_limit FAIL clock_tree CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CLOCK_INSERTION_LIMIT=0.1
+run_case cut_clock FAIL "clock_tree clock_match clock_slew" CHECK_DB=$out/cases/cut.odb CHECK_SPEF= CHECK_CORNERS=slow
+run_case match_limit FAIL clock_match CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=typ CLOCK_MATCH_LIMIT=0.05
+run_case hold_limit FAIL hold_buffers CHECK_DB=$good HOLD_AREA_LIMIT=1
+run_case no_keepout FAIL utilization CHECK_DB=$out/cases/no_keepout.odb
+run_case utilization_limit FAIL utilization CHECK_DB=$good UTILIZATION_LIMIT=20
+run_case slew_over_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_CLOCK_TRANSITION=0.02
+run_case missing_database FAIL "$all" CHECK_DB=$out/cases/none.odb CHECK_SPEF= CHECK_CORNERS=slow
+run_case missing_spef FAIL clock_tree CHECK_DB=$good CHECK_SPEF=$out/cases/none.spef CHECK_CORNERS=slow
+run_case broken_database FAIL "$all" CHECK_DB=$out/cases/broken.odb CHECK_SPEF= CHECK_CORNERS=slow
+
+if [ $wrong -ne 0 ]; then
+  echo "test-checks: FAIL ($wrong cases wrong)"
+  exit 1
+fi
+echo "test-checks: PASS"
