@@ -14,6 +14,7 @@ export RTL_FILES
 
 include flow/config.mk
 include flow/clock_route.mk
+include flow/route.mk
 
 FLOW_DIR ?= build/flow
 STAMP_DIR := $(FLOW_DIR)/stamps
@@ -36,7 +37,12 @@ FLOORPLAN_KEY := $(call content_key,flow/scripts/open_design.tcl flow/scripts/fl
 PLACE_KEY := $(call content_key,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl $(CONSTRAINT_FILES),$(FLOORPLAN_KEY))
 CTS_KEY := $(call content_key,flow/scripts/cts_trial.tcl,$(PLACE_KEY))
 CLOCK_KEY := $(call content_key,flow/clock_route.mk flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_tools.tcl flow/scripts/report_clocks.tcl,$(PLACE_KEY))
-ROUTE_KEY := $(call content_key,flow/scripts/global_route.tcl,$(CLOCK_KEY))
+ROUTE_KEY := $(call content_key,flow/route.mk flow/scripts/global_route.tcl,$(CLOCK_KEY))
+DETAIL_KEY := $(call content_key,flow/scripts/detail_route.tcl,$(ROUTE_KEY))
+ECO_KEY := $(call content_key,flow/scripts/eco.tcl,$(DETAIL_KEY))
+FINAL_KEY := $(call content_key,flow/scripts/final.tcl,$(ECO_KEY))
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+export FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 
 # Run a stage and keep its log and time
 define run_stage
@@ -70,7 +76,7 @@ define report_clocks
 	done
 endef
 
-.PHONY: synth floorplan place cts-trial cts grt flow-ci check-floorplan image clean-flow
+.PHONY: synth floorplan place cts-trial cts grt route eco final flow-ci check-floorplan image image-routed power-sources check-power-sources clean-flow
 
 synth: $(STAMP_DIR)/synth-$(SYNTH_KEY)
 floorplan: $(STAMP_DIR)/floorplan-$(FLOORPLAN_KEY)
@@ -78,6 +84,9 @@ place: $(STAMP_DIR)/place-$(PLACE_KEY)
 cts-trial: $(STAMP_DIR)/cts_trial-$(CTS_KEY)
 cts: $(STAMP_DIR)/cts-$(CLOCK_KEY)
 grt: $(STAMP_DIR)/grt-$(ROUTE_KEY)
+route: $(STAMP_DIR)/route-$(DETAIL_KEY)
+eco: $(STAMP_DIR)/eco-$(ECO_KEY)
+final: $(STAMP_DIR)/final-$(FINAL_KEY)
 
 $(STAMP_DIR)/synth-$(SYNTH_KEY):
 	$(call run_stage,synth,$(ORFS) clean_synth $(SYNTH_NETLIST))
@@ -109,6 +118,24 @@ $(STAMP_DIR)/grt-$(ROUTE_KEY): $(STAMP_DIR)/cts-$(CLOCK_KEY)
 	@grep -E "^5_1_grt" $(LOG_DIR)/grt.log
 	@touch $@
 
+$(STAMP_DIR)/route-$(DETAIL_KEY): $(STAMP_DIR)/grt-$(ROUTE_KEY)
+	$(call run_stage,route,$(OPENROAD) flow/scripts/detail_route.tcl)
+	@grep -E "^Antenna round|violations" $(LOG_DIR)/route.log | tail -n 4
+	@touch $@
+
+$(STAMP_DIR)/eco-$(ECO_KEY): $(STAMP_DIR)/route-$(DETAIL_KEY)
+	$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
+	@grep -E "^5_3_eco|^ECO" $(LOG_DIR)/eco.log
+	@touch $@
+
+# Final database and GDS, merged with the kit's cell and memory layouts by the ORFS stream-out
+$(STAMP_DIR)/final-$(FINAL_KEY): $(STAMP_DIR)/eco-$(ECO_KEY)
+	@mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+	$(call run_stage,final,$(OPENROAD) flow/scripts/final.tcl)
+	$(call run_stage,gds,$(ORFS) do-gds)
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/6_final.gds
+	@touch $@
+
 # Continuous integration: through global placement, then the floorplan check
 flow-ci: place check-floorplan
 
@@ -120,18 +147,60 @@ image: $(STAMP_DIR)/place-$(PLACE_KEY)
 	@mkdir -p runs
 	$(PYTHON_EXE) flow/save_image.py $(FLOW_DIR)/3_place.def runs/nahanni_dpd_placed.png
 
+# Supply feed points from the final grid
+# The file is committed, because sign-off reads it, and the check fails when the grid has moved under it.
+POWER_SOURCES := signoff/power_sources.toml
+export CHIP_STRAP_PITCH := 150
+power-sources: $(STAMP_DIR)/final-$(FINAL_KEY)
+	SOURCES_DB=$(FLOW_DIR)/6_final.odb SOURCES_FILE=$(POWER_SOURCES) $(OPENROAD) flow/scripts/power_sources.tcl
+
+check-power-sources: $(STAMP_DIR)/final-$(FINAL_KEY)
+	SOURCES_DB=$(FLOW_DIR)/6_final.odb SOURCES_FILE=$(FLOW_DIR)/power_sources.toml $(OPENROAD) flow/scripts/power_sources.tcl
+	@if diff -q $(POWER_SOURCES) $(FLOW_DIR)/power_sources.toml; then echo "power sources: PASS"; \
+	else echo "power sources: FAIL, $(POWER_SOURCES) does not match the final grid (make power-sources)"; exit 1; fi
+
+image-routed: $(STAMP_DIR)/final-$(FINAL_KEY)
+	@mkdir -p runs
+	$(PYTHON_EXE) flow/save_image.py $(FINAL_DEF) runs/nahanni_dpd_routed.png
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# Run a Tcl script in OpenROAD with the flow's settings
+run-tcl:
+	$(OPENROAD) $(SCRIPT)
+
 print-%:
 	@echo '$($*)'
+
+# Own sign-off checks
+# The stamp is keyed on the scripts' content but only on the size and time of the database and SPEF, because hashing those would slow every make call.
+CHECK_DB ?= $(FLOW_DIR)/6_final.odb
+CHECK_SPEF ?= $(FLOW_DIR)/6_final.spef
+CHECK_DIR := $(FLOW_DIR)/checks
+CHECK_FILES := $(sort $(wildcard flow/checks/*)) flow/scripts/open_design.tcl flow/scripts/clock_tools.tcl $(CONSTRAINT_FILES)
+CHECK_KEY := $(call content_key,$(CHECK_FILES),$(CHECKS) $(CHECK_CORNERS) $(shell stat -c '%n %s %Y' $(CHECK_DB) $(CHECK_SPEF) 2>/dev/null))
+CHECK_STAGE := $(if $(filter file,$(origin CHECK_DB)),$(STAMP_DIR)/final-$(FINAL_KEY))
+
+.PHONY: signoff-own test-checks
+
+signoff-own: $(STAMP_DIR)/signoff_own-$(CHECK_KEY)
+
+$(STAMP_DIR)/signoff_own-$(CHECK_KEY): $(CHECK_STAGE)
+	$(call run_stage,signoff_own,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECK_DIR) bash flow/checks/signoff_own.sh)
+	@cat $(CHECK_DIR)/summary.txt
+	@touch $@
+
+# Cases that each check must pass or fail
+test-checks:
+	bash flow/checks/test_checks.sh
 
 # Verification
 UNIT_SCRIPTS := $(sort $(wildcard tests/unit/run_*.sh))
 SIGNOFF_CONFIG := signoff/nahanni_dpd.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-units test-model test-reset signoff-function signoff-early ci
+.PHONY: test test-units test-model test-reset signoff-function signoff-early signoff ci
 
 # Run every unit bench, each of which ends in PASS or FAIL
 test-units:
@@ -156,6 +225,20 @@ test-model:
 
 test: test-model test-units test-reset
 
+# Scan shift through every chain of the layout netlist
+# SCAN_NETLIST can also name a database, from which the netlist is written first.
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_REPORT ?= $(REPORT_DIR)/scan_chains.txt
+
+.PHONY: test-scan test-scan-negative
+
+test-scan:
+	bash tests/scan/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) build/scan/shift
+
+# Pass only when the test fails the chains that a script breaks in the same netlist
+test-scan-negative:
+	bash tests/scan/run_negative.sh $(SCAN_NETLIST) $(SCAN_REPORT) build/scan/negative
+
 # Lock, design, bench, coverage and mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
@@ -163,5 +246,16 @@ signoff-function:
 # Constraints and taps on the placed design, every mode and corner
 signoff-early: $(STAMP_DIR)/place-$(PLACE_KEY)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early
+
+# Full sign-off: the command in both modes at every corner, then the own checks of what it does not measure
+SIGNOFF_OUT := build/signoff/nahanni_dpd
+signoff: final check-power-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory test-scan || status=1; \
+	$(MAKE) --no-print-directory test-reset || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 ci: test signoff-function flow-ci signoff-early

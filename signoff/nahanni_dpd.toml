@@ -1,16 +1,20 @@
 # Nahanni-DPD sign-off configuration
 
-include = "signoff/nahanni_dpd.limits.toml"
+include = ["signoff/nahanni_dpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 # clk_tx is divided from the PLL that makes clk_core, with aligned edges
 related_clocks = [["clk_core", "clk_tx"]]
 
+[vars]
+flow = "build/flow"
+final = "6_final"
+
 [files]
-synth = "build/flow/orfs/results/ihp-sg13g2/nahanni_dpd/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/orfs/results/ihp-sg13g2/nahanni_dpd/base/1_2_yosys.v"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 [[mode]]
 name = "func"
@@ -37,3 +41,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location in the layout flow"
+
+# Crossings between unrelated clocks, each named as the crossings section of the plan describes it
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.obs_start", "u_capture.obs_ack_level", "u_capture.obs_done_level", "u_regport.request_level", "u_regport.acknowledge_level"]
+modes = ["func"]
+reason = "levels of the four-phase handshakes between clk_core and clk_obs or clk_reg, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_core_reset.stages[1]", "u_clocks.u_obs_reset.stages[1]"]
+modes = ["func"]
+reason = "a partner domain's synchronized reset, read as a status level through a two-flop synchronizer so that the handshake waits while the partner is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tx_n", "rst_obs_n", "rst_reg_n"]
+to = ["u_clocks.u_core_reset.stages", "u_clocks.u_tx_reset.stages", "u_clocks.u_obs_reset.stages", "u_clocks.u_reg_reset.stages"]
+modes = ["func"]
+reason = "outside resets, asserted at any time and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_write", "u_regport.held_address", "u_regport.held_data"]
+modes = ["func"]
+reason = "a register access held in clk_reg from before request_level rises until the acknowledge returns, loaded in clk_core only after u_request_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.read_hold"]
+modes = ["func"]
+reason = "read data held in clk_core from before acknowledge_level rises until the request falls, loaded into reg_rdata in clk_reg only after u_acknowledge_sync shows the acknowledge"

@@ -109,10 +109,16 @@ proc ungated_sinks {clock_name gates} {
   return $free
 }
 
+# Find an unused instance name
+proc free_name {prefix} {
+  while {[$::block findInst "${prefix}_[incr ::clock_edits]"] ne "NULL"} {}
+  return "${prefix}_$::clock_edits"
+}
+
 # Put a buffer between a clock pin and its net
 proc buffer_before {iterm master_name} {
   set net [$iterm getNet]
-  set name "clkdelay_[incr ::clock_edits]"
+  set name [free_name clkdelay]
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
   set out [odb::dbNet_create $::block "${name}_net"]
   $out setSigType CLOCK
@@ -162,7 +168,7 @@ proc hang_early {iterm target} {
     puts [format "Macro %s stays at %.3f ns" $pin_name $before]
     return
   }
-  set name "clkmacro_[incr ::clock_edits]"
+  set name [free_name clkmacro]
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $name]
   set out [odb::dbNet_create $::block "${name}_net"]
   $out setSigType CLOCK
@@ -286,4 +292,85 @@ proc trunk_nets {} {
     }
   }
   return $trunks
+}
+
+# Collect the register and macro clock pins below a clock net, through buffers and clock gates
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set out [[$inst findITerm X] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {$out ne "NULL"} {
+      lappend sinks {*}[leaf_sinks $out]
+    }
+  }
+  return $sinks
+}
+
+# Clock nets with a register clock pin slower than the limit
+proc slow_leaf_nets {limit} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Drive far registers of a leaf net from a relay buffer at their centre
+# The builder places a small gated tree's buffers near the gate, so a few leaves end hundreds of microns from their registers and their clock pins see a slow edge. Only those registers take the relay's extra stage.
+proc relay_far_leaves {nets reach master_name} {
+  set relays 0
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0} continue
+    set name [free_name clkrelay]
+    set relay [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+    set out [odb::dbNet_create $::block "${name}_net"]
+    $out setSigType CLOCK
+    [$relay findITerm A] connect $net
+    [$relay findITerm X] connect $out
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $relay setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $relay setPlacementStatus PLACED
+    incr relays
+  }
+  return $relays
 }

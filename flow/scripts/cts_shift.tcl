@@ -12,6 +12,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -placement
+source flow/scripts/clock_tools.tcl
+
+# Buffer the test clock's wire to the muxes
+# Functional mode has no clk_test, so the tree leaves its long net from the port to the four muxes bare.
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+estimate_parasitics -placement
+
+# Balance the test clock's branches
+# In shift every domain runs on clk_test through its own mux, and the shallow clk_obs and clk_reg trees would clock their registers early, so each mux's test input gets buffers until its registers meet clk_core's.
+set core_mux [$block findInst u_clocks.u_core_mux.u_cell]
+set reference [mean_arrival [leaf_sinks [[$core_mux findITerm X] getNet]]]
+foreach domain {tx obs reg} {
+  set mux [$block findInst u_clocks.u_${domain}_mux.u_cell]
+  set sinks [leaf_sinks [[$mux findITerm X] getNet]]
+  set early [expr {$reference - [mean_arrival $sinks]}]
+  set stages [expr {int($early / $::env(CTS_STAGE_DELAY_NS) + 0.3)}]
+  if {$stages > 0} {
+    delay_pin [$mux findITerm A1] $stages sg13g2_buf_8
+    estimate_parasitics -placement
+  }
+  puts [format "Test clock into the %s mux: %.3f ns early against clk_core's %.3f ns, %d buffers, now %.3f ns" \
+    $domain $early $reference $stages [mean_arrival $sinks]]
+}
 
 # Repair hold at the slow and fast corners together
 report_worst_slack -max
@@ -29,7 +52,6 @@ check_placement -verbose
 
 # Give the trunks double width and spacing
 # The rule goes on after every repair, because repair_timing stops on clock nets that carry one (ODB-0445).
-source flow/scripts/clock_tools.tcl
 create_ndr -name clock_trunk \
   -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
   -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}

@@ -21,7 +21,16 @@ write_db $::env(FLOW_DIR)/3_1_global_place.odb
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl
 
+# Give every tie input a tie cell of its own
+# Flops without a reset still have a RESET_B pin, so a single tie-high net would otherwise reach some ten thousand pins across the die.
+foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$port
+}
+
 # Repair slew, capacitance and fanout
+# Both modes hold scan_en and test_mode by case analysis, which would hide their fanout, so they are freed for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 

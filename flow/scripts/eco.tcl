@@ -1,0 +1,120 @@
+# Timing ECO on the routed database
+
+set stage_input $::env(FLOW_DIR)/5_2_route.odb
+source flow/scripts/open_design.tcl
+source $::env(RC_TCL)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so both corners read the same file.
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(FLOW_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(FLOW_DIR)/$name.spef
+  }
+}
+
+# Summarize timing in one mode on the extracted wires
+proc report_stage {stage mode} {
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  set summary [format "%s %s slow and fast: setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" \
+    $stage $mode $setup_wns $setup_tns $hold_wns $hold_tns]
+  puts $summary
+  set channel [open $::env(REPORT_DIR)/timing_summary.txt a]
+  puts $channel $summary
+  close $channel
+  return [list $setup_wns $hold_wns]
+}
+
+# Record each cell's master and place, to find what the repair touched
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Repair one mode's violations, then route what changed
+# Nets of new, resized or moved cells lose their wires and are routed again; every other wire stays.
+proc repair_round {mode sdc} {
+  read_sdc $sdc
+  lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
+  if {$setup_wns >= 0 && $hold_wns >= 0} {
+    return 0
+  }
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental
+  if {$mode eq "func"} {
+    repair_timing -setup -hold \
+      -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
+      -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+      -verbose
+  } else {
+    repair_timing -hold \
+      -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+      -verbose
+  }
+  detailed_placement
+  set touched 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "ECO $mode: $touched cells new, resized or moved"
+  return $touched
+}
+
+extract 5_2_route
+set changed 0
+incr changed [repair_round func $::env(FUNC_SDC)]
+incr changed [repair_round shift $::env(SHIFT_SDC)]
+
+# Route the changed nets and fill again
+if {$changed > 0} {
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
+  }
+}
+
+write_db $::env(FLOW_DIR)/5_3_eco.odb
+
+# Report the result on fresh extraction
+extract 5_3_eco
+read_sdc $::env(SHIFT_SDC)
+report_stage 5_3_eco shift
+read_sdc $::env(FUNC_SDC)
+report_stage 5_3_eco func
