@@ -124,8 +124,9 @@ $(STAMP_DIR)/route-$(DETAIL_KEY): $(STAMP_DIR)/grt-$(ROUTE_KEY)
 	@touch $@
 
 $(STAMP_DIR)/eco-$(ECO_KEY): $(STAMP_DIR)/route-$(DETAIL_KEY)
-	$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
-	@grep -E "^5_3_eco|^ECO" $(LOG_DIR)/eco.log
+	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco_func $(OPENROAD) flow/scripts/eco.tcl)
+	$(call run_stage,eco_shift,ECO_MODE=shift ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco $(OPENROAD) flow/scripts/eco.tcl)
+	@grep -hE "^5_3_eco|^ECO" $(LOG_DIR)/eco_func.log $(LOG_DIR)/eco_shift.log
 	@touch $@
 
 # Final database and GDS, merged with the kit's cell and memory layouts by the ORFS stream-out

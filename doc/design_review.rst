@@ -44,7 +44,7 @@ The changes that followed (shared multipliers, the four-phase observation handsh
    * - DR6
      - With u_profile at mid-height, the pin channel of u_aligned enters the PLL keep-out by 16 um.
      - medium
-     - The east pair is placed from the keep-out downward, so that u_aligned's channel ends at least 20 um below the keep-out.
+     - u_aligned hangs from the keep-out with its pins facing down, so its channel lies below it, and u_profile moved to the south edge (runs/2026-12-24-east-macros.rst).
      - Floorplan check in CI on the placed design
    * - R1
      - The plan's one-bit sequence number fails after two timeouts in a row while clk_obs is stopped. The observation side then finishes the first capture into the third, and clk_core accepts it.

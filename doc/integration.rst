@@ -22,9 +22,9 @@ Pins
      - Pins
    * - West, above the actuator capture buffer
      - act_*, coef_*
-   * - South, east of the observation capture buffer
+   * - South, between the observation capture buffer and the correlation profile memory
      - obs_*, clk_obs
-   * - East, below the correlation profile memory
+   * - East, between the correlation profile memory and the aligned buffer
      - reg_*, clk_reg
    * - North, between the factor banks and the keep-out
      - clk_core, clk_tx, clk_test, rst_*_n, test_mode, scan_en, scan_in, scan_out

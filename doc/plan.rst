@@ -282,19 +282,19 @@ These shares come from a Yosys mapping of each unit alone, which totals less tha
    * - u_solver/u_bank0, u_solver/u_bank1
      - north edge, side by side from the west corner, 40 um apart
      - pins down (R0)
-   * - u_align/u_aligned
-     - east edge, its top 100 um below the keep-out
-     - pins up (MX)
    * - u_align/u_profile
-     - east edge, back to back under u_aligned
+     - south edge, east corner
+     - pins up (MX)
+   * - u_align/u_aligned
+     - east edge, its top against the keep-out
      - pins down (R0)
 
 The data flow sets this arrangement.
-The capture buffers face the alignment logic in the southern band, and the factor banks face the solver in the northern band next to the clock entry, where the heaviest clk_core logic sits.
-The aligned buffer faces the basis generator above it and the profile faces the correlator below it.
-The pair hangs from the keep-out, so that the 80 um channel in front of u_aligned's pins ends 20 um below it.
-Macros stand flush with the core edge on their pinless sides.
-The stage stops if the north pin gap between u_bank1 and the keep-out is under 40 um or if the channels of the east pair and the capture buffers overlap.
+The capture buffers and the profile face the alignment logic in the southern band, and the factor banks face the solver in the northern band next to the clock entry, where the heaviest clk_core logic sits.
+The aligned buffer hangs from the keep-out and faces the east band, between the alignment logic that writes it and the basis generator and solver that read it.
+Macros stand flush with the core edge on their pinless sides, and no macro stands in the middle of the core.
+An earlier arrangement stacked the profile and the aligned buffer back to back on the east edge, with the profile facing down and the aligned buffer up. The pair formed a wall 784 um long across the east band, and after global routing the correlator's nets between its two sides ran round its west end (see runs/2026-12-24-east-macros.rst).
+The stage stops if the north pin gap between u_bank1 and the keep-out is under 40 um or if the south edge between u_obs_buffer and u_profile is shorter than 80 um.
 
 .. list-table::
    :header-rows: 1
@@ -303,9 +303,9 @@ The stage stops if the north pin gap between u_bank1 and the keep-out is under 4
      - Pins
    * - West, above u_act_buffer
      - act_*, coef_*
-   * - South, east of u_obs_buffer
+   * - South, between u_obs_buffer and u_profile
      - obs_*, clk_obs
-   * - East, below u_profile
+   * - East, between u_profile and u_aligned
      - reg_*, clk_reg
    * - North, between u_bank1 and the keep-out
      - clk_core, clk_tx, clk_test, rst_*_n, test_mode, scan_en, scan_in, scan_out

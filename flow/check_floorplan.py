@@ -12,7 +12,6 @@ KEEPOUT_FRACTION = 0.25
 KEEPOUT_HALO = 10.0
 MACRO_SPACING = 40.0
 MACRO_CHANNEL = 80.0
-ALIGNED_CLEARANCE = 20.0
 CHAIN_LIMIT = 1000
 CLUSTER_LIMIT = 8
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -24,8 +23,8 @@ MACROS = {
     "obs_buffer": ("RM_IHPSG13_2P_512x32_c2_bm_bist", "u_capture/u_obs_buffer/u_macro", "MX", "up"),
     "bank0": ("RM_IHPSG13_1P_256x48_c2_bm_bist", "u_solver/u_bank0/u_macro", "R0", "down"),
     "bank1": ("RM_IHPSG13_1P_256x48_c2_bm_bist", "u_solver/u_bank1/u_macro", "R0", "down"),
-    "profile": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "u_align/u_profile/u_macro", "R0", "down"),
-    "aligned": ("RM_IHPSG13_1P_512x32_c2_bm_bist", "u_align/u_aligned/u_macro", "MX", "up"),
+    "profile": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "u_align/u_profile/u_macro", "MX", "up"),
+    "aligned": ("RM_IHPSG13_1P_512x32_c2_bm_bist", "u_align/u_aligned/u_macro", "R0", "down"),
 }
 
 failures = []
@@ -84,7 +83,6 @@ def check_settings(settings):
     check(abs(number("KEEPOUT_HALO") - KEEPOUT_HALO) < 1e-6, "keep-out halo is 10 um")
     check(number("MACRO_SPACING") >= MACRO_SPACING, "macro spacing at least 40 um")
     check(number("MACRO_CHANNEL") >= MACRO_CHANNEL, "pin channel at least 80 um")
-    check(number("ALIGNED_CHANNEL_CLEARANCE") >= ALIGNED_CLEARANCE, "aligned channel clearance at least 20 um")
     blocked = settings.get("BLOCKED_LAYERS", "").split()
     check(all(layer in blocked for layer in SIGNAL_LAYERS), "keep-out blocks Metal1 to Metal5")
     check(settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS and settings.get("MAX_ROUTING_LAYER") == "Metal5",
@@ -158,16 +156,12 @@ def check_macros(block, macros, keepout):
         check(near(boxes["bank0"][3], core[3]) and near(boxes["bank1"][3], core[3]), "factor banks on the north edge")
         check(near(boxes["bank0"][0], core[0]), "u_bank0 at the west corner")
         check(boxes["bank1"][2] < keepout[0], "factor banks west of the clock entry")
-        check(near(boxes["profile"][2], core[2]) and near(boxes["aligned"][2], core[2]), "u_profile and u_aligned on the east edge")
-        check(near(boxes["aligned"][1], boxes["profile"][3]), "u_aligned back to back on u_profile")
-        check(boxes["aligned"][3] + MACRO_CHANNEL <= keepout[1] - ALIGNED_CLEARANCE + 0.01,
-              f"u_aligned channel ends {keepout[1] - boxes['aligned'][3] - MACRO_CHANNEL:.2f} um below the keep-out")
+        check(near(boxes["profile"][2], core[2]) and near(boxes["profile"][1], core[1]), "u_profile on the south edge at the east corner")
+        check(near(boxes["aligned"][2], core[2]) and abs(boxes["aligned"][3] - keepout[1]) < 0.01,
+              "u_aligned on the east edge, hanging from the keep-out")
         keys = list(boxes)
         for first in range(len(keys)):
             for second in range(first + 1, len(keys)):
-                pair = {keys[first], keys[second]}
-                if pair == {"profile", "aligned"}:
-                    continue
                 a, b = boxes[keys[first]], boxes[keys[second]]
                 gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
                 check(gap >= MACRO_SPACING - 0.01, f"{keys[first]} and {keys[second]} {gap:.2f} um apart")
@@ -196,8 +190,8 @@ def check_pins(block, boxes, keepout):
     die = microns(block, block.getDieArea())
     rules = [
         (r"^(act_|coef_)", "west", lambda c: near_edge(c[0], die[0]) and c[1] > boxes["act_buffer"][3]),
-        (r"^(obs_|clk_obs$)", "south", lambda c: near_edge(c[1], die[1]) and c[0] > boxes["obs_buffer"][2]),
-        (r"^(reg_|clk_reg$)", "east", lambda c: near_edge(c[2], die[2]) and c[3] < boxes["profile"][1]),
+        (r"^(obs_|clk_obs$)", "south", lambda c: near_edge(c[1], die[1]) and boxes["obs_buffer"][2] < c[0] and c[2] < boxes["profile"][0]),
+        (r"^(reg_|clk_reg$)", "east", lambda c: near_edge(c[2], die[2]) and boxes["profile"][3] < c[1] and c[3] < boxes["aligned"][1]),
         (r"^(clk_|rst_|test_|scan_)", "north", lambda c: near_edge(c[3], die[3]) and boxes["bank1"][2] < c[0] and c[2] < keepout[0]),
     ]
     misplaced = {}

@@ -16,9 +16,5 @@ export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export CLOCK_MIN_LAYER = Metal3
 export CLOCK_MAX_LAYER = Metal5
 
-# A leaf whose slowest clock pin passes this slew at the slow corner relays the registers farther than the reach
-export CTS_LEAF_REACH = 100
-export CTS_LEAF_SLEW_NS = 0.14
-
 # Longest unbuffered wire on the test clock's way to its muxes
 export CLOCK_MAX_WIRE = 400

@@ -73,3 +73,19 @@ scheme = "qualified"
 from = ["u_regport.read_hold"]
 modes = ["func"]
 reason = "read data held in clk_core from before acknowledge_level rises until the request falls, loaded into reg_rdata in clk_reg only after u_acknowledge_sync shows the acknowledge"
+
+# Port bits that the interface fixes but the design never uses
+[[allow]]
+what = "constant_output"
+names = ["coef_index[5]"]
+reason = "coef_index is six bits wide by the interface, and the store's 32 words use only indices 0 to 31, so the top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register is wider than 16 bits, so the upper half of the 32-bit write data is not stored"
+
+# Feed points generated from the final grid
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$flow/power_sources.toml"

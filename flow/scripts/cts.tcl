@@ -20,13 +20,6 @@ clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf
   -repair_clock_nets \
   -apply_ndr none
 set_propagated_clock [all_clocks]
-
-# Relay the clock to far registers of slow leaves
-estimate_parasitics -placement
-set slow_nets [slow_leaf_nets $::env(CTS_LEAF_SLEW_NS)]
-set relays [relay_far_leaves $slow_nets [expr {round($::env(CTS_LEAF_REACH) * $dbu)}] sg13g2_buf_16]
-puts "Leaf nets with a clock pin slew over $::env(CTS_LEAF_SLEW_NS) ns: [llength $slow_nets], relay buffers: $relays"
-detailed_placement
 estimate_parasitics -placement
 report_clock_latency -digits 3
 

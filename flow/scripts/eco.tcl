@@ -1,6 +1,8 @@
 # Timing ECO on the routed database
 
-set stage_input $::env(FLOW_DIR)/5_2_route.odb
+# Repair one mode a session, because a second SDC cannot replace the first one's pin-referenced port delays
+set mode $::env(ECO_MODE)
+set stage_input $::env(FLOW_DIR)/$::env(ECO_INPUT).odb
 source flow/scripts/open_design.tcl
 source $::env(RC_TCL)
 set block [ord::get_db_block]
@@ -46,14 +48,13 @@ proc cell_states {} {
   return $states
 }
 
-# Repair one mode's violations, then route what changed
+# Repair the mode's violations, then route what changed
 # Nets of new, resized or moved cells lose their wires and are routed again; every other wire stays.
-proc repair_round {mode sdc} {
-  read_sdc $sdc
-  lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
-  if {$setup_wns >= 0 && $hold_wns >= 0} {
-    return 0
-  }
+extract $::env(ECO_INPUT)
+read_sdc $::env([string toupper $mode]_SDC)
+lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
+set touched 0
+if {$setup_wns < 0 || $hold_wns < 0} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
@@ -70,8 +71,7 @@ proc repair_round {mode sdc} {
       -verbose
   }
   detailed_placement
-  set touched 0
-  foreach inst [$::block getInsts] {
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
@@ -85,36 +85,29 @@ proc repair_round {mode sdc} {
   }
   global_route -end_incremental
   puts "ECO $mode: $touched cells new, resized or moved"
-  return $touched
 }
 
-extract 5_2_route
-set changed 0
-incr changed [repair_round func $::env(FUNC_SDC)]
-incr changed [repair_round shift $::env(SHIFT_SDC)]
-
 # Route the changed nets and fill again
-if {$changed > 0} {
+if {$touched > 0} {
   detailed_route \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
+    -output_drc $::env(REPORT_DIR)/5_3_eco_${mode}_drc.rpt \
     -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
-  check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt
+  check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_${mode}_antennas.txt
   if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
   }
 }
 
-write_db $::env(FLOW_DIR)/5_3_eco.odb
+write_db $::env(FLOW_DIR)/$::env(ECO_OUTPUT).odb
 
 # Report the result on fresh extraction
-extract 5_3_eco
-read_sdc $::env(SHIFT_SDC)
-report_stage 5_3_eco shift
-read_sdc $::env(FUNC_SDC)
-report_stage 5_3_eco func
+if {$touched > 0} {
+  extract $::env(ECO_OUTPUT)
+  report_stage 5_3_eco_after_$mode $mode
+}

@@ -152,7 +152,6 @@ set core_y0 [expr {double([$core_box yMin]) / $dbu}]
 set core_x1 [expr {double([$core_box xMax]) / $dbu}]
 set core_y1 [expr {double([$core_box yMax]) / $dbu}]
 set spacing $::env(MACRO_SPACING)
-set channel $::env(MACRO_CHANNEL)
 
 # Place the capture buffers on the south edge, pins up
 lassign [macro_size $act_buffer] capture_width capture_height
@@ -164,14 +163,15 @@ lassign [macro_size $bank0] bank_width bank_height
 place_memory $bank0 $core_x0 [expr {$core_y1 - $bank_height}] R0
 place_memory $bank1 [expr {$core_x0 + $bank_width + $spacing}] [expr {$core_y1 - $bank_height}] R0
 
-# Place the aligned buffer and the profile back to back on the east edge
-# The pair hangs from the keep-out, so that the channel in front of u_aligned's pins ends the stated clearance below it.
-lassign [macro_size $aligned] aligned_width aligned_height
+# Place the profile on the south edge in the east corner, pins up
 lassign [macro_size $profile] profile_width profile_height
-set aligned_top [expr {$keepout_y - $::env(ALIGNED_CHANNEL_CLEARANCE) - $channel}]
-set aligned_y [expr {floor(($aligned_top - $aligned_height) / 0.005) * 0.005}]
-place_memory $aligned [expr {$core_x1 - $aligned_width}] $aligned_y MX
-place_memory $profile [expr {$core_x1 - $profile_width}] [expr {$aligned_y - $profile_height}] R0
+place_memory $profile [expr {$core_x1 - $profile_width}] $core_y0 MX
+
+# Hang the aligned buffer from the keep-out on the east edge, pins down
+# Its pinless top edge meets the keep-out, so the two east macros leave no wall across the core between them.
+lassign [macro_size $aligned] aligned_width aligned_height
+set aligned_y [expr {floor(($keepout_y - $aligned_height) / 0.005) * 0.005}]
+place_memory $aligned [expr {$core_x1 - $aligned_width}] $aligned_y R0
 
 # Report the macros
 foreach inst [list $act_buffer $obs_buffer $bank0 $bank1 $aligned $profile] {
@@ -183,10 +183,9 @@ foreach inst [list $act_buffer $obs_buffer $bank0 $bank1 $aligned $profile] {
 
 # Check the plan's clearances
 set bank_gap [expr {$keepout_x - ($core_x0 + 2 * $bank_width + $spacing)}]
-set profile_channel_bottom [expr {$aligned_y - $profile_height - $channel}]
-set capture_channel_top [expr {$core_y0 + $capture_height + $channel}]
-puts [format "North pin gap %.2f um, east band between channels %.2f um" $bank_gap [expr {$profile_channel_bottom - $capture_channel_top}]]
-if {$bank_gap < 40 || $profile_channel_bottom < $capture_channel_top} {
+set south_gap [expr {$core_x1 - $profile_width - ($core_x0 + 2 * $capture_width + $spacing)}]
+puts [format "North pin gap %.2f um, south gap between u_obs_buffer and u_profile %.2f um" $bank_gap $south_gap]
+if {$bank_gap < 40 || $south_gap < $spacing + 40} {
   error "the macros do not fit the outline"
 }
 

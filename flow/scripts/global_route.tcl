@@ -32,16 +32,8 @@ proc report_stage {stage mode} {
   close $channel
 }
 
-# Route
-read_sdc $::env(FUNC_SDC)
-global_route -congestion_iterations 50 \
-  -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion.rpt \
-  -verbose
-report_stage 5_1_grt_before_repair func
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::env(REPORT_DIR)/5_1_grt_before_repair_func_setup.txt
-
-# Take the trunk rule off while repairing
-# repair_timing stops on clock nets that carry a non-default rule (ODB-0445), and the rule goes back on before the last incremental route.
+# Route the trunks without their rule until the repairs are done
+# repair_timing stops on clock nets that carry a non-default rule (ODB-0445), and the incremental router stopped with GRT-0228 once the rule had been taken off routed trunks. The rule goes back on for detailed routing.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks {}
 foreach net [$block getNets] {
@@ -50,7 +42,15 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-puts "Trunk nets with the rule taken off for repair: [llength $trunks]"
+puts "Trunk nets with the rule taken off for global routing: [llength $trunks]"
+
+# Route
+read_sdc $::env(FUNC_SDC)
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion.rpt \
+  -verbose
+report_stage 5_1_grt_before_repair func
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::env(REPORT_DIR)/5_1_grt_before_repair_func_setup.txt
 
 # Repair slew, capacitance and fanout, then setup and hold at the slow and fast corners, on the routed parasitics
 global_route -start_incremental
@@ -63,27 +63,9 @@ repair_timing -setup -hold \
   -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion_repair.rpt
-report_stage 5_1_grt_after_func_repair func
-
-# Repair hold in scan shift
-# The shift constraints time the scan paths, which functional mode holds off.
-read_sdc $::env(SHIFT_SDC)
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -hold \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-  -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion_shift.rpt
-report_stage 5_1_grt shift
+report_stage 5_1_grt_after_repair func
 
 # Repair antennas on the global routes
-# Diodes go in by the global routes, which the detailed router then follows; the check after detailed routing decides.
-foreach net $trunks {
-  $net setNonDefaultRule $trunk_rule
-}
-read_sdc $::env(FUNC_SDC)
 repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
 global_connect
@@ -93,6 +75,11 @@ report_stage 5_1_grt func
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::env(REPORT_DIR)/5_1_grt_func_setup.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $::env(REPORT_DIR)/5_1_grt_func_hold.txt
 report_clock_latency -digits 3 > $::env(REPORT_DIR)/5_1_grt_clock_latency.txt
+
+# Put the trunk rule back for detailed routing
+foreach net $trunks {
+  $net setNonDefaultRule $trunk_rule
+}
 
 write_guides $::env(FLOW_DIR)/5_1_grt.guide
 write_db $::env(FLOW_DIR)/5_1_grt.odb

@@ -21,6 +21,7 @@ set obs_buffer_box [macro_box u_capture/u_obs_buffer/u_macro]
 set bank0_box [macro_box u_solver/u_bank0/u_macro]
 set bank1_box [macro_box u_solver/u_bank1/u_macro]
 set profile_box [macro_box u_align/u_profile/u_macro]
+set aligned_box [macro_box u_align/u_aligned/u_macro]
 
 # Sort the ports into groups
 set west_pins {}
@@ -43,13 +44,13 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west_pins \
   -region [format "left:%.2f-%.2f" [expr {[lindex $act_buffer_box 3] + 10}] [expr {[lindex $bank0_box 1] - 10}]]
 
-# Observation input and clk_obs on the south edge, east of u_obs_buffer
+# Observation input and clk_obs on the south edge, between u_obs_buffer and u_profile
 set_io_pin_constraint -pin_names $south_pins \
-  -region [format "bottom:%.2f-%.2f" [expr {[lindex $obs_buffer_box 2] + 10}] [expr {$die_x1 - 10}]]
+  -region [format "bottom:%.2f-%.2f" [expr {[lindex $obs_buffer_box 2] + 10}] [expr {[lindex $profile_box 0] - 10}]]
 
-# Register port and clk_reg on the east edge, below u_profile
+# Register port and clk_reg on the east edge, between u_profile and u_aligned
 set_io_pin_constraint -pin_names $east_pins \
-  -region [format "right:%.2f-%.2f" 10 [expr {[lindex $profile_box 1] - 10}]]
+  -region [format "right:%.2f-%.2f" [expr {[lindex $profile_box 3] + 10}] [expr {[lindex $aligned_box 1] - 10}]]
 
 # Clocks, resets and test pins in the north gap between u_bank1 and the keep-out
 set_io_pin_constraint -pin_names $north_pins \
