@@ -252,7 +252,7 @@ signoff-early: $(STAMP_DIR)/place-$(PLACE_KEY)
 SIGNOFF_OUT := build/signoff/nahanni_dpd
 signoff: final check-power-sources
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory test-scan || status=1; \
 	$(MAKE) --no-print-directory test-reset || status=1; \

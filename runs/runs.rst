@@ -17,6 +17,33 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-24-east-macros (new arrangement)
+     - commit 61c7831
+     - global route and repair
+     - -0.086 / not run
+     - -0.645
+     - +0.034
+     - 0
+     -
+     - 1,718,906 after the tree
+   * - 2026-12-24-east-macros (east pair)
+     - commit a843c38
+     - global route, repair stopped (GRT-0228)
+     - -6.412 before repair / not run
+     - -512.7
+     - -0.479
+     - 0
+     -
+     - 1,725,806 after the tree
+   * - 2026-12-24-ties-and-scan-enable
+     - working tree after 973e192
+     - global route, stopped in congestion iterations
+     -
+     -
+     -
+     - not cleared after 20 minutes
+     -
+     - 1,625,926 after the tree
    * - 2026-12-24-prefix-multiplier-adder
      - working tree of 57a7dd6 with the multiplier change
      - placement

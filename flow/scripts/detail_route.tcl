@@ -18,9 +18,9 @@ check_placement -verbose
 global_connect
 
 # Route on Metal2 to Metal5, with pin access on Metal1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 set route_args [list \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
   -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \

@@ -90,8 +90,6 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 # Route the changed nets and fill again
 if {$touched > 0} {
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
     -output_drc $::env(REPORT_DIR)/5_3_eco_${mode}_drc.rpt \
     -verbose 1
