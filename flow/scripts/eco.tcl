@@ -14,14 +14,10 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extract the routed wires
-# The kit has one set of extraction rules, so both corners read the same file.
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(FLOW_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(FLOW_DIR)/$name.spef
-  }
+# Read the extracted wires
+# Extraction runs in a session of its own, because it drops the router's patches from the database that this stage routes again. The kit has one set of extraction rules, so both corners read the same file.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
 }
 
 # Summarize timing in one mode on the extracted wires
@@ -50,7 +46,6 @@ proc cell_states {} {
 
 # Repair the mode's violations, then route what changed
 # Nets of new, resized or moved cells lose their wires and are routed again; every other wire stays.
-extract $::env(ECO_INPUT)
 read_sdc $::env([string toupper $mode]_SDC)
 lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
 set touched 0
@@ -88,11 +83,36 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 }
 
 # Route the changed nets and fill again
+# The router once stopped on a wire that ends in an extended point (DRT-1010, a tie net to a memory pin, read back after extraction in the same session), so every such wire is routed afresh.
 if {$touched > 0} {
-  detailed_route \
+  set extended 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy [$net getWire]
+        incr extended
+        break
+      }
+    }
+  }
+  puts "Wires with extended points routed afresh: $extended"
+  set route_args [list \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
     -output_drc $::env(REPORT_DIR)/5_3_eco_${mode}_drc.rpt \
-    -verbose 1
+    -verbose 1]
+  detailed_route {*}$route_args
+
+  # Repair antennas on the rerouted nets
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas]
+    puts "ECO antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} break
+    repair_antennas -iterations 1
+    detailed_route {*}$route_args
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
@@ -103,9 +123,3 @@ if {$touched > 0} {
 }
 
 write_db $::env(FLOW_DIR)/$::env(ECO_OUTPUT).odb
-
-# Report the result on fresh extraction
-if {$touched > 0} {
-  extract $::env(ECO_OUTPUT)
-  report_stage 5_3_eco_after_$mode $mode
-}
