@@ -15,6 +15,7 @@ export RTL_FILES
 include flow/config.mk
 include flow/clock_route.mk
 include flow/route.mk
+include flow/eco.mk
 
 FLOW_DIR ?= build/flow
 STAMP_DIR := $(FLOW_DIR)/stamps
@@ -39,7 +40,7 @@ CTS_KEY := $(call content_key,flow/scripts/cts_trial.tcl,$(PLACE_KEY))
 CLOCK_KEY := $(call content_key,flow/clock_route.mk flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_tools.tcl flow/scripts/report_clocks.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call content_key,flow/route.mk flow/scripts/global_route.tcl,$(CLOCK_KEY))
 DETAIL_KEY := $(call content_key,flow/scripts/detail_route.tcl,$(ROUTE_KEY))
-ECO_KEY := $(call content_key,flow/scripts/extract.tcl flow/scripts/eco.tcl,$(DETAIL_KEY))
+ECO_KEY := $(call content_key,flow/eco.mk flow/scripts/extract.tcl flow/scripts/eco.tcl,$(DETAIL_KEY))
 FINAL_KEY := $(call content_key,flow/scripts/final.tcl,$(ECO_KEY))
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export FINAL_DEF := $(ORFS_RESULTS)/6_final.def

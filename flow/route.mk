@@ -8,8 +8,3 @@ export ANTENNA_RATIO_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export DETAILED_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUNDS = 3
-
-# Timing ECO on the routed database
-export ECO_SETUP_SLACK_MARGIN = 0.02
-export ECO_HOLD_SLACK_MARGIN = 0.03
-export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -49,11 +49,15 @@ proc cell_states {} {
 read_sdc $::env([string toupper $mode]_SDC)
 lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
 set touched 0
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$mode eq "func" || $setup_wns < 0 || $hold_wns < 0} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
   if {$mode eq "func"} {
+
+    # Put a buffer at every switching port and repair slew on the extracted wires
+    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+    repair_design
     repair_timing -setup -hold \
       -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
       -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
