@@ -56,8 +56,8 @@ module basis_generator (
   logic [8:0]  newest;
   logic [8:0]  read_address;
 
-  logic [15:0] square [4];
-  logic [15:0] fourth [3];
+  logic [3:0][15:0] square;
+  logic [2:0][15:0] fourth;
   logic [32:0] square_sum;
   logic [15:0] square_rounded;
   logic [31:0] fourth_sum;
@@ -66,7 +66,7 @@ module basis_generator (
   logic        issue_hold;
   logic [1:0]  issue_delay;
   logic [STAGES-1:0] stage_valid;
-  logic [4:0]  stage_index [STAGES];
+  logic [STAGES-1:0][4:0] stage_index;
   logic [4:0]  data_index;
   logic [4:0]  product_index;
   logic [15:0] data_envelope;

@@ -50,7 +50,7 @@ module coefficient_port (
   // Coefficient store
   // The store has no clock gates because the unit has no scan enable, so
   // each word loads through a plain enable.
-  logic [31:0] store [WORDS];
+  logic [WORDS-1:0][31:0] store;
 
   for (genvar word = 0; word < WORDS; word++) begin : g_store
     localparam logic [31:0] RESET_WORD = ((word == UNITY_TERM) || (word == UNITY_TAP)) ? UNITY : '0;

@@ -36,8 +36,8 @@ module correlator (
   localparam logic [1:0] MODE_POWER = 2'd2;
   localparam logic [1:0] MODE_FARROW = 2'd3;
 
-  logic [15:0] operand_a [4];
-  logic [15:0] operand_b [4];
+  logic [3:0][15:0] operand_a;
+  logic [3:0][15:0] operand_b;
   logic [15:0] multiplier_a [4];
   logic [15:0] multiplier_b [4];
   logic signed [31:0] product [4];

@@ -17,7 +17,7 @@ module farrow_interpolator (
   output logic [31:0]         point
 );
 
-  logic [31:0] window [6];
+  logic [5:0][31:0] window;
   logic [15:0] mu;
   logic [15:0] mu_sixth;
   logic        window_clock;

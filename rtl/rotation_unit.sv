@@ -68,6 +68,10 @@ module rotation_unit #(
   output logic signed [32:0] product_sum_q
 );
 
+  // Signed elements of the packed register arrays below; a packed array's element keeps the sign of its named type
+  typedef logic signed [15:0] operand_t;
+  typedef logic signed [9:0]  exponent_t;
+
   localparam logic signed [9:0] EXPONENT_FLOOR = -10'sd256;
   localparam int LOW_BITS = 11;
 
@@ -310,7 +314,7 @@ module rotation_unit #(
     logic       last;
   } tag_t;
 
-  tag_t        tag [12];
+  tag_t [11:0] tag;
   logic [3:0]  tag_k [12];
   logic [4:0]  tag_j [12];
   logic        tag_first [12];
@@ -446,7 +450,7 @@ module rotation_unit #(
   logic [7:0]         low_delayed_q;
   logic signed [15:0] row_operand_i;
   logic signed [15:0] row_operand_q;
-  logic signed [9:0]  row_exponent [2:6];
+  exponent_t [6:2]   row_exponent;
   logic signed [9:0]  row_exponent_up;
 
   assign context_1 = tag_k[1][0];
@@ -532,8 +536,8 @@ module rotation_unit #(
   // The factor products take -s_i, so that every cycle's sums are p0 + p1 and p2 - p3. The negation is exact,
   // because s_i never reaches -32768.
   logic               multiplier_clk;
-  logic signed [15:0] operand_a [4];
-  logic signed [15:0] operand_b [4];
+  operand_t [3:0]    operand_a;
+  operand_t [3:0]    operand_b;
   logic signed [31:0] product [4];
 
   clock_gate u_multiplier_gate (
@@ -615,7 +619,7 @@ module rotation_unit #(
   logic               context_4;
   logic               context_5;
   logic               context_6;
-  logic signed [9:0]  row_result [5:7];
+  exponent_t [7:5]   row_result;
   logic signed [9:0]  row_largest;
   logic signed [9:0]  entering_largest;
   logic signed [10:0] row_gap;
@@ -673,8 +677,8 @@ module rotation_unit #(
   // apart, so synthesis cannot merge them.
   (* keep *) logic [1:0] select_diag;
   (* keep *) logic [3:0] select_update;
-  (* keep *) logic [4:0] factor_shift [2];
-  (* keep *) logic [4:0] row_shift [2];
+  (* keep *) logic [1:0][4:0] factor_shift;
+  (* keep *) logic [1:0][4:0] row_shift;
   logic signed [9:0]  row_base;
   logic signed [32:0] factor_source_i;
   logic signed [32:0] factor_source_q;

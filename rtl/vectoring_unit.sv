@@ -29,9 +29,12 @@ module vectoring_unit #(
   output logic signed [33:0] diag_row_part
 );
 
+  // Signed element of the packed operand registers below; a packed array's element keeps the sign of its named type
+  typedef logic signed [15:0] operand_t;
+
   // Stage n does the work of cycle n + 1 after start
   logic [15:0] stage;
-  logic [1:0]  stage_unit [16];
+  logic [15:0][1:0] stage_unit;
   logic [1:0]  quadrature_unit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,8 +104,8 @@ module vectoring_unit #(
   end
 
   // Shared multipliers, operands registered one cycle ahead of their stage
-  logic signed [15:0] operand_a [3];
-  logic signed [15:0] operand_b [3];
+  operand_t [2:0] operand_a;
+  operand_t [2:0] operand_b;
   logic signed [31:0] product [3];
   logic signed [15:0] power_operand;
   logic signed [15:0] newton;
@@ -284,7 +287,7 @@ module vectoring_unit #(
 
   // Look up the seed
   logic [15:0] seed_value;
-  logic [15:0] seed [2];
+  logic [1:0][15:0] seed;
   logic signed [33:0] seed_term;
 
   reciprocal_root_table u_table (
