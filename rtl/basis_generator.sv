@@ -49,7 +49,8 @@ module basis_generator (
     DRAIN
   } state_t;
 
-  state_t      state;
+  // Kept in the binary encoding written here, so that the netlist's state register pairs with the RTL's bit for bit
+  (* fsm_encoding = "none" *) state_t state;
   logic [3:0]  fetch_step;
   logic [1:0]  prime_remaining;
   logic [8:0]  rows_remaining;
