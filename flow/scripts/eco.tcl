@@ -56,8 +56,10 @@ if {$mode eq "func" || $setup_wns < 0 || $hold_wns < 0} {
   if {$mode eq "func"} {
 
     # Put a buffer at every switching port and repair slew on the extracted wires
+    # Sign-off reads the slow corner with 12% more capacitance than this extraction, which took two memory enables
+    # from just under their 0.595 ns pin limit to 0.668 ns, so slew and capacitance are repaired with a 15% margin.
     buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-    repair_design
+    repair_design -slew_margin 15 -cap_margin 15
     repair_timing -setup -hold \
       -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
       -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
