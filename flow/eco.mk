@@ -2,6 +2,7 @@
 
 # Repair margins on extracted wires
 # Sign-off reads the slow corner with 12% more capacitance than the flow's nominal extraction and the fast corner with 12% less, and a 0.03 ns hold margin left a memory data input 0.065 ns short there, so hold is repaired to 0.1 ns.
-export ECO_SETUP_SLACK_MARGIN = 0.02
+# Setup was repaired to 0.02 ns on these wires, and sign-off then read +0.008 ns at the slow corner, so setup is repaired to 0.1 ns.
+export ECO_SETUP_SLACK_MARGIN = 0.1
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
