@@ -168,10 +168,13 @@ module coefficient_port (
   // Load the word under next_index
   // These registers load every cycle, and coef_valid marks the cycles in
   // which they show a word. The store is steady while publish is high.
+  logic [31:0] next_word;
+  assign next_word = store[next_index[4:0]];
+
   always_ff @(posedge tx_clk) begin
     coef_index <= {1'b0, next_index[4:0]};
-    coef_i <= store[next_index[4:0]][31:16];
-    coef_q <= store[next_index[4:0]][15:0];
+    coef_i <= next_word[31:16];
+    coef_q <= next_word[15:0];
   end
 
   // Report the outcome to clk_core
