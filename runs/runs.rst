@@ -17,6 +17,33 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-24-second-routed
+     - commit 6cd9c3c
+     - GDS and sign-off (drc unfinished at hand-in)
+     - +0.149 / +22.78 at sign-off
+     - 0
+     - +0.010 (fast)
+     - 0
+     - 0 router violations; drc see record
+     - 1,711,440 after the tree
+   * - 2026-12-24-rtl-comparison
+     - commits 0f1264d and b6e975d
+     - placement, rtl check
+     - -0.413 / +23.26
+     - -2.60
+     -
+     -
+     -
+     -
+   * - 2026-12-24-first-routed
+     - commit 7f55874
+     - GDS and sign-off (drc unfinished at hand-in)
+     - +0.008 / +21.52 at sign-off
+     - 0
+     - +0.042 (shift, fast)
+     - 0
+     - 0 router violations; 2 NW.b1 from the wells deck
+     - 1,718,906 after the tree
    * - 2026-12-24-east-macros (new arrangement)
      - commit 61c7831
      - global route and repair
