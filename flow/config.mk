@@ -67,6 +67,8 @@ export KEEPOUT_SIDE_FRACTION = 0.25
 export KEEPOUT_HALO = 10
 export MACRO_SPACING = 40
 export MACRO_CHANNEL = 80
+# Rows stop this far below and above a memory, so that the wells keep the deck's NWell spacing
+export ROW_HALO_Y = 2.8
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
 export MIN_ROUTING_LAYER = Metal2

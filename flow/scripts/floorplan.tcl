@@ -191,7 +191,8 @@ if {$bank_gap < 40 || $south_gap < $spacing + 40} {
 
 # Cut the rows around macros
 # The kit needs no well taps, so the rows are only cut.
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Rows end 2.8 um from a memory's upper and lower edges: with 2 um, the top row under the north factor banks (2.18 um below them, its NWell on the upper side) left 1.565 um of PWell to the memories' NWell, under the deck's 1.8 um (NW.b1). The NWell gap is the row gap less 0.615 um there, so 2.8 um leaves 2.185 um whichever way a row faces.
+cut_rows -halo_width_x 2 -halo_width_y $::env(ROW_HALO_Y)
 
 # Trim the rows at the keep-out
 # cut_rows leaves placement blockages alone, and the followpins would otherwise run through the keep-out.
