@@ -18,6 +18,29 @@ place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 write_db $::env(FLOW_DIR)/3_1_global_place.odb
 
+# Put each reset synchronizer among the registers of its domain
+# The placer drew the synchronizers towards their reset ports on the north edge: clk_tx's pair sat 1 mm east of its domain, and the tree reached it through 0.4 ns of wire buffers, 0.43 ns after the domain's mean and over the insertion limit in shift (routed run of commit 6cd9c3c). At the centroid of the other sinks of their clock net they sit on an ordinary leaf, and the long wire is the reset port's, which the synchronizer absorbs.
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clocks\.u_[a-z]+_reset\.stages} [$inst getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || [regexp {_reset\.stages} [$sink getName]]} continue
+    lassign [$sink getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no other sink on the clock net of [$inst getName]"
+  }
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  puts [format "Reset synchronizer %s moved to (%.1f, %.1f) um among %d sinks" [$inst getName] \
+    [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $count]
+}
+
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl
 
