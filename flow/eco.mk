@@ -5,4 +5,9 @@
 # Setup was repaired to 0.02 ns on these wires, and sign-off then read +0.008 ns at the slow corner, so setup is repaired to 0.1 ns.
 export ECO_SETUP_SLACK_MARGIN = 0.1
 export ECO_HOLD_SLACK_MARGIN = 0.1
+
+# Clock pins more than the target ahead of their domain's latest register get a delay buffer, 0.05 ns inside the 0.6 ns skew limit
+export ECO_SKEW_TARGET_NS = 0.55
+export ECO_CLOCK_DELAY_LIMIT = 100
+export ECO_CLOCK_DELAY_CELL = sg13g2_buf_2
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -48,45 +48,99 @@ proc cell_states {} {
 # Nets of new, resized or moved cells lose their wires and are routed again; every other wire stays.
 read_sdc $::env([string toupper $mode]_SDC)
 lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
+# Both rounds run: the second one repairs slew and capacitance again on the wires that the first one routed
+remove_fillers
+set before [cell_states]
 set touched 0
-if {$mode eq "func" || $setup_wns < 0 || $hold_wns < 0} {
-  remove_fillers
-  set before [cell_states]
-  global_route -start_incremental
-  if {$mode eq "func"} {
+global_route -start_incremental
 
-    # Put a buffer at every switching port and repair slew on the extracted wires
-    # Sign-off reads the slow corner with 12% more capacitance than this extraction, which took two memory enables
-    # from just under their 0.595 ns pin limit to 0.668 ns, so slew and capacitance are repaired with a 15% margin.
-    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-    repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -hold \
-      -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
-      -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
-      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-      -verbose
-  } else {
-    repair_timing -hold \
-      -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
-      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-      -verbose
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    incr touched
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Repair slew and capacitance on the extracted wires
+# Sign-off reads the slow corner with 12% more capacitance than this extraction, which took two memory enables
+# from just under their 0.595 ns pin limit to 0.668 ns, so slew and capacitance are repaired with a 15% margin.
+# The first round's own moves and reroute then took a memory output, u_solver.u_bank1.u_macro/A_DOUT[44], to 69.04 fF against its 64 fF limit at sign-off (routed run of commit 6cd9c3c), so the second round repairs them again on its newly extracted wires.
+if {$mode eq "func"} {
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+}
+repair_design -slew_margin 15 -cap_margin 15
+
+# Delay registers clocked far ahead of their domain
+# Early registers set a domain's skew, whole leaf clusters of them as a rule (about 200 clk_core registers within 0.02 ns of the earliest on the routed run of commit 6cd9c3c). Those more than the target ahead of the domain's latest register get a buffer: a leaf whose sinks are all early gets it in front of its driver, any other early register at its own clock pin.
+# Only the func round edits the tree, because a buffer below a clock mux delays the register in both modes and the shift round repairs only shift.
+# Arrivals are the late ones at the slow corner, which carry the constraints' 5% late derate, so the target is 1.05 times the skew that the limit reads. Over the edit limit, the tree itself is off, and nothing is delayed.
+source flow/scripts/clock_tools.tcl
+set clock_delays 0
+set clock_names {clk_core clk_tx clk_obs clk_reg}
+for {set pass 1} {$mode eq "func" && $pass <= 3} {incr pass} {
+  set early_nets [dict create]
+  foreach clock_name $clock_names {
+    set sinks [register_sinks $clock_name]
+    set latest 0.0
+    foreach iterm $sinks {
+      set latest [expr {max($latest, [get_property [sta_pin $iterm] arrival_max_rise])}]
+    }
+    foreach iterm $sinks {
+      if {$latest - [get_property [sta_pin $iterm] arrival_max_rise] > 1.05 * $::env(ECO_SKEW_TARGET_NS)} {
+        dict lappend early_nets [[$iterm getNet] getName] $iterm
       }
     }
   }
-  global_route -end_incremental
-  puts "ECO $mode: $touched cells new, resized or moved"
+  set edits {}
+  dict for {net_name iterms} $early_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver ne "" && $loads == [llength $iterms] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      lappend edits [[$driver getInst] findITerm A]
+    } else {
+      lappend edits {*}$iterms
+    }
+  }
+  puts "ECO $mode clock pass $pass: [llength [concat {*}[dict values $early_nets]]] registers more than $::env(ECO_SKEW_TARGET_NS) ns ahead, [llength $edits] buffers"
+  if {[llength $edits] == 0} break
+  if {[llength $edits] > $::env(ECO_CLOCK_DELAY_LIMIT)} {
+    puts "ECO $mode clock pass $pass: over the limit of $::env(ECO_CLOCK_DELAY_LIMIT) buffers, none inserted"
+    break
+  }
+  foreach iterm $edits {
+    buffer_before $iterm $::env(ECO_CLOCK_DELAY_CELL)
+    incr clock_delays
+  }
 }
+
+if {$mode eq "func"} {
+  repair_timing -setup -hold \
+    -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -verbose
+} elseif {$setup_wns < 0 || $hold_wns < $::env(ECO_HOLD_SLACK_MARGIN)} {
+  repair_timing -hold \
+    -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -verbose
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+puts "ECO $mode: $touched cells new, resized or moved"
 
 # Route the changed nets and fill again
 # The router once stopped on a wire that ends in an extended point (DRT-1010, a tie net to a memory pin, read back after extraction in the same session), so every such wire is routed afresh.
@@ -126,6 +180,9 @@ if {$touched > 0} {
   if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
   }
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
 
 write_db $::env(FLOW_DIR)/$::env(ECO_OUTPUT).odb
