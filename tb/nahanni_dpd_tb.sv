@@ -374,6 +374,14 @@ module nahanni_dpd_tb;
   int          server_requests = 0;
   int          server_done = 0;
 
+  // Sample the port at the falling edge of clk_reg
+  // Sampling half a cycle after reg_ack moves lets the request fall a cycle sooner. In test mode every output moves
+  // at that falling edge, so the rising edge is kept there.
+  task automatic wait_port_sample();
+    if (test_mode) @(posedge clk_reg);
+    else @(negedge clk_reg);
+  endtask
+
   initial begin : register_server
     int cycles;
     forever begin
@@ -396,7 +404,7 @@ module nahanni_dpd_tb;
       reg_req <= 1'b1;
       cycles = 0;
       forever begin
-        @(posedge clk_reg);
+        wait_port_sample();
         cycles++;
         if (reg_ack === 1'b1) break;
         if (server_drop_on_reset && !rst_reg_n) begin
@@ -414,7 +422,7 @@ module nahanni_dpd_tb;
       // Wait for reg_ack to fall
       cycles = 0;
       while (server_status == 0 && cycles < 400) begin
-        @(posedge clk_reg);
+        wait_port_sample();
         cycles++;
         if (reg_ack !== 1'b1) break;
       end
