@@ -28,7 +28,7 @@ Its checks are listed below.
 * A reset of clk_tx or clk_core drops the set in flight. The block may still launch at the first two clk_tx edges after the reset's assertion, because both resets assert on the clock through two stages. From then on, and until the reset ends, coef_valid and coef_swap must be low, and no swap may follow without a new complete set.
 * A set cut short by a reset of clk_obs must never be swapped. The bench accepts both a transfer that stops and one that runs to its last word.
 
-The register port is driven with the four-phase handshake, one request at a time.
+The register port is driven with the four-phase handshake, one request at a time, raised at a rising edge of clk_reg and sampled at the falling edge (at the rising edge in test mode).
 A monitor on clk_reg checks that reg_ack rises only while reg_req is high, falls only after reg_req has fallen, stays low while rst_reg_n is asserted, and that reg_rdata holds still while reg_ack is high.
 
 After each refit the bench reads STATUS, PEAK, GAIN, ALIGNED_RANGE, SOLVE_CYCLES, REFIT_COUNT and the 32 COEFFICIENT registers, and compares them with the case.
@@ -66,7 +66,7 @@ The twelve runs take about 31 s together on the RTL.
    * - ``+test=registers``
      - Reset values, the read-write fields with all ones, a pattern and zero, ROWS clamping at 16 and 448, writes to read-only registers, unmapped addresses that read 0 and alias nothing, window reads of 0 while the engine is armed and during a capture, and the pass-through store after reset and after a core reset.
    * - ``+test=errors``
-     - end_peak, noise_only, zeros (448 rows) and ill_conditioned, each after a core reset, with result, PEAK, GAIN, ALIGNED_RANGE, the profile, the store and the counters against the model and nothing published. It then runs a published refit, a capture with no observation samples, which must end with result 5 and leave PEAK, GAIN and ALIGNED_RANGE as they were, and zeros, which must keep the store and clear GAIN and ALIGNED_RANGE, and a refit shows that the engine arms again. A last refit of ill_conditioned, whose aligned range starts higher, must leave the aligned words below its range as the previous refit wrote them.
+     - end_peak and noise_only (448 rows), each after a core reset, with result, PEAK, GAIN, ALIGNED_RANGE, the profile, the store and the counters against the model and nothing published. It then runs a published refit, a capture with no observation samples, which must end with result 5 and leave PEAK, GAIN and ALIGNED_RANGE as they were, and zeros (448 rows), which must end with result 2, keep the store and clear GAIN and ALIGNED_RANGE, and a refit shows that the engine arms again. A last refit of ill_conditioned, with result 4 and nothing published, whose aligned range starts higher, must leave the aligned words below its range as the previous refit wrote them; it reads every window word. zeros and ill_conditioned run only there, where they follow a published refit, and not also from a core reset.
    * - ``+test=swap``
      - The last word of the set is released by a single coef_ready pulse, and the frame is placed around it, so that in four refits the last word is launched at E0, at E1, at E2 and one edge before E0. A refit with frames every one to six cycles under 30% ready, and one whose set waits several hundred cycles for its frame, follow.
    * - ``+test=resets``

@@ -1375,12 +1375,13 @@ module nahanni_dpd_tb;
   endtask
 
   task automatic test_errors();
-    string names [4];
+    string names [2];
     int result;
     logic [31:0] data;
-    names = '{"end_peak", "noise_only", "zeros", "ill_conditioned"};
+    names = '{"end_peak", "noise_only"};
 
-    // Each error case from a fresh core reset, as the model starts
+    // Run the alignment errors from a fresh core reset, as the model starts
+    // zeros and ill_conditioned run once each further down, after a published refit, where more of their checks bite.
     ready_mode = READY_RANDOM;
     ready_percent = 80;
     option_count_check = 1'b1;
