@@ -127,22 +127,25 @@ Mutants
 
 signoff's mutant check passes its bars (27 of 30 caught overall and 18 of 20 in control logic at commit 9ad2a4f).
 Each survivor was examined for a behaviour at the ports that a better test could show, and none was found.
+The numbers are those of signoff's draw with its default seed.
+Each mutant was also made by hand in a copy of the RTL outside the repository; ``short`` and ``workload`` then print the same lines as on the unchanged RTL, SOLVE_CYCLES included.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - Survivor
      - Verdict
-   * - Bit 6 of a correlator product inverted in the Farrow interpolator's square sum
-     - Changes only sum bit 6, and only bits 31 to 16 are used. Proved equal at module level with Yosys.
-   * - Bit 11 inverted in the peak refiner's merged magnitudes
-     - Can change the leading-bit count only when no higher bit is set, where the exponent is 0 either way. Proved equal at module level with Yosys.
-   * - drain_count bit inverted in back-substitution's DRAIN state
-     - The counter then runs another sequence of the same length, and its only reader is the exit compare. Shown by the sequence, not proved.
-   * - The clock of one solver clock gate inverted
-     - Loads two factor-row registers half a cycle early with the same data; no reader is waiting on them in any run. Shown by schedule and measurement, not proved.
-   * - The first-element tag stuck at 1 at a rotation unit's stage 2
-     - Loads five exponent registers on every element instead of the first, always with the value they already hold, because a rotation's context entry is written only by its first element. Shown from the RTL; a Yosys comparison left those five registers undecided, so it is not a proof.
+   * - 5, bit 6 of a correlator product inverted in the Farrow interpolator's square sum
+     - The square term is shifted up by 12, so sum bits 11 to 0 are the product's own bits with no carry out of them, and only bits 31 to 16 are read. Proved equal at module level with Yosys.
+   * - 20, bit 11 inverted in the peak refiner's merged magnitudes
+     - The exponent is the leading-bit count less 15, or 0, so merged bits 14 to 0 never change it, and merged has no other reader. Proved equal at module level with Yosys.
+   * - 103, bit 3 of drain_count's next value inverted in back-substitution
+     - The inversion acts in every state, so TERMS enters DRAIN with 8 and the counter runs 8, 1, 10, 3, 12, 5, 14, 7, 0, 9. That is ten cycles, ending at 9 as 0 to 9 does, and the exit compare is its only reader. Shown by the sequence, not proved.
+   * - 24, the clock of factor row 9's norm gate inverted in the QR solver
+     - factor_norm[9] and rotation_rows[9] then load at the falling edge inside their commit cycle, with the same data, so a reader sees them one cycle early. Their readers are the rows-done compare, which is a cycle late by design, the vectoring's diagonal select and the back-substitution. In the solver alone, with its inputs driven from the rising edge, 35 row counts from 16 to 447, each from three frame phases and with and without element gaps, gave the same coefficients and solve cycles. Not proved. The solver's unit bench fails on it only because it drives start at the falling edge, which the block never does.
+   * - 94, the first-element tag stuck at 1 at a rotation unit's stage 2
+     - Loads five exponent registers on every element instead of the first, always with the value they already hold. A rotation's context entry is written only by its own first element, and the next rotation of the same parity issues at least six cycles after the last element of this one, which reaches stage 2 two cycles after its issue. Shown from the RTL; a Yosys comparison left those five registers undecided, so it is not a proof.
 
 Scan shift test
 ---------------
