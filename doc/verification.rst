@@ -49,7 +49,7 @@ Runs
 
 Each run below is one entry of ``tb/runs.txt``, which the design file's bench takes as its plusargs.
 Every run uses the 16-row case ``short`` except where the table says otherwise.
-The twelve runs take about 31 s together on the RTL.
+The twelve runs take about 32 s together on the RTL, as signoff's bench check counts them.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ The check was seen to fail on a copy of the register port whose reg_ack had no r
 Mutants
 -------
 
-signoff's mutant check passes its bars (27 of 30 caught overall and 18 of 20 in control logic at commit 9ad2a4f).
+signoff's mutant check passes its bars (27 of 30 caught overall and 18 of 20 in control logic at commit 9ad2a4f, and the same at commit 351f5ab, with the same five survivors).
 Each survivor was examined for a behaviour at the ports that a better test could show, and none was found.
 The numbers are those of signoff's draw with its default seed.
 Each mutant was also made by hand in a copy of the RTL outside the repository; ``short`` and ``workload`` then print the same lines as on the unchanged RTL, SOLVE_CYCLES included.
