@@ -28,7 +28,7 @@ Its checks are listed below.
 * A reset of clk_tx or clk_core drops the set in flight. The block may still launch at the first two clk_tx edges after the reset's assertion, because both resets assert on the clock through two stages. From then on, and until the reset ends, coef_valid and coef_swap must be low, and no swap may follow without a new complete set.
 * A set cut short by a reset of clk_obs must never be swapped. The bench accepts both a transfer that stops and one that runs to its last word.
 
-The register port is driven with the four-phase handshake, one request at a time.
+The register port is driven with the four-phase handshake, one request at a time, raised at a rising edge of clk_reg and sampled at the falling edge (at the rising edge in test mode).
 A monitor on clk_reg checks that reg_ack rises only while reg_req is high, falls only after reg_req has fallen, stays low while rst_reg_n is asserted, and that reg_rdata holds still while reg_ack is high.
 
 After each refit the bench reads STATUS, PEAK, GAIN, ALIGNED_RANGE, SOLVE_CYCLES, REFIT_COUNT and the 32 COEFFICIENT registers, and compares them with the case.
@@ -49,7 +49,7 @@ Runs
 
 Each run below is one entry of ``tb/runs.txt``, which the design file's bench takes as its plusargs.
 Every run uses the 16-row case ``short`` except where the table says otherwise.
-The twelve runs take about 31 s together on the RTL.
+The twelve runs take about 32 s together on the RTL, as signoff's bench check counts them.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The twelve runs take about 31 s together on the RTL.
    * - ``+test=registers``
      - Reset values, the read-write fields with all ones, a pattern and zero, ROWS clamping at 16 and 448, writes to read-only registers, unmapped addresses that read 0 and alias nothing, window reads of 0 while the engine is armed and during a capture, and the pass-through store after reset and after a core reset.
    * - ``+test=errors``
-     - end_peak, noise_only, zeros (448 rows) and ill_conditioned, each after a core reset, with result, PEAK, GAIN, ALIGNED_RANGE, the profile, the store and the counters against the model and nothing published. It then runs a published refit, a capture with no observation samples, which must end with result 5 and leave PEAK, GAIN and ALIGNED_RANGE as they were, and zeros, which must keep the store and clear GAIN and ALIGNED_RANGE, and a refit shows that the engine arms again. A last refit of ill_conditioned, whose aligned range starts higher, must leave the aligned words below its range as the previous refit wrote them.
+     - end_peak and noise_only (448 rows), each after a core reset, with result, PEAK, GAIN, ALIGNED_RANGE, the profile, the store and the counters against the model and nothing published. It then runs a published refit, a capture with no observation samples, which must end with result 5 and leave PEAK, GAIN and ALIGNED_RANGE as they were, and zeros (448 rows), which must end with result 2, keep the store and clear GAIN and ALIGNED_RANGE, and a refit shows that the engine arms again. A last refit of ill_conditioned, with result 4 and nothing published, whose aligned range starts higher, must leave the aligned words below its range as the previous refit wrote them; it reads every window word. zeros and ill_conditioned run only there, where they follow a published refit, and not also from a core reset.
    * - ``+test=swap``
      - The last word of the set is released by a single coef_ready pulse, and the frame is placed around it, so that in four refits the last word is launched at E0, at E1, at E2 and one edge before E0. A refit with frames every one to six cycles under 30% ready, and one whose set waits several hundred cycles for its frame, follow.
    * - ``+test=resets``
@@ -125,24 +125,27 @@ The check was seen to fail on a copy of the register port whose reg_ack had no r
 Mutants
 -------
 
-signoff's mutant check passes its bars (27 of 30 caught overall and 18 of 20 in control logic at commit 9ad2a4f).
+signoff's mutant check passes its bars (27 of 30 caught overall and 18 of 20 in control logic at commit 9ad2a4f, and the same at commit 351f5ab, with the same five survivors).
 Each survivor was examined for a behaviour at the ports that a better test could show, and none was found.
+The numbers are those of signoff's draw with its default seed.
+Each mutant was also made by hand in a copy of the RTL outside the repository; ``short`` and ``workload`` then print the same lines as on the unchanged RTL, SOLVE_CYCLES included.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - Survivor
      - Verdict
-   * - Bit 6 of a correlator product inverted in the Farrow interpolator's square sum
-     - Changes only sum bit 6, and only bits 31 to 16 are used. Proved equal at module level with Yosys.
-   * - Bit 11 inverted in the peak refiner's merged magnitudes
-     - Can change the leading-bit count only when no higher bit is set, where the exponent is 0 either way. Proved equal at module level with Yosys.
-   * - drain_count bit inverted in back-substitution's DRAIN state
-     - The counter then runs another sequence of the same length, and its only reader is the exit compare. Shown by the sequence, not proved.
-   * - The clock of one solver clock gate inverted
-     - Loads two factor-row registers half a cycle early with the same data; no reader is waiting on them in any run. Shown by schedule and measurement, not proved.
-   * - The first-element tag stuck at 1 at a rotation unit's stage 2
-     - Loads five exponent registers on every element instead of the first, always with the value they already hold, because a rotation's context entry is written only by its first element. Shown from the RTL; a Yosys comparison left those five registers undecided, so it is not a proof.
+   * - 5, bit 6 of a correlator product inverted in the Farrow interpolator's square sum
+     - The square term is shifted up by 12, so sum bits 11 to 0 are the product's own bits with no carry out of them, and only bits 31 to 16 are read. Proved equal at module level with Yosys.
+   * - 20, bit 11 inverted in the peak refiner's merged magnitudes
+     - The exponent is the leading-bit count less 15, or 0, so merged bits 14 to 0 never change it, and merged has no other reader. Proved equal at module level with Yosys.
+   * - 103, bit 3 of drain_count's next value inverted in back-substitution
+     - The inversion acts in every state, so TERMS enters DRAIN with 8 and the counter runs 8, 1, 10, 3, 12, 5, 14, 7, 0, 9. That is ten cycles, ending at 9 as 0 to 9 does, and the exit compare is its only reader. Shown by the sequence, not proved.
+   * - 24, the clock of factor row 9's norm gate inverted in the QR solver
+     - factor_norm[9] and rotation_rows[9] then load at the falling edge inside their commit cycle, with the same data, so a reader sees them one cycle early. Their readers are the rows-done compare, which is a cycle late by design, the vectoring's diagonal select and the back-substitution. In the solver alone, with its inputs driven from the rising edge, 35 row counts from 16 to 447, each from three frame phases and with and without element gaps, gave the same coefficients and solve cycles. Not proved. The solver's unit bench fails on it only because it drives start at the falling edge, which the block never does.
+   * - 94, the first-element tag stuck at 1 at a rotation unit's stage 2
+     - Loads five exponent registers on every element instead of the first, always with the value they already hold. A rotation's context entry is written only by its own first element, and the next rotation of the same parity issues at least six cycles after the last element of this one, which reaches stage 2 two cycles after its issue. Shown from the RTL; a Yosys comparison left those five registers undecided, so it is not a proof.
 
 Scan shift test
 ---------------
