@@ -204,7 +204,7 @@ UNIT_SCRIPTS := $(sort $(wildcard tests/unit/run_*.sh))
 SIGNOFF_CONFIG := signoff/nahanni_dpd.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-units test-model test-reset signoff-function signoff-early signoff ci
+.PHONY: test test-units test-model test-reset signoff-function signoff-early signoff signoff-extra-rules ci
 
 # Run every unit bench, each of which ends in PASS or FAIL
 test-units:
@@ -250,6 +250,14 @@ signoff-function:
 # Constraints and taps on the placed design, every mode and corner
 signoff-early: $(STAMP_DIR)/place-$(PLACE_KEY)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early
+
+# The kit's extra rule decks alone, on the final GDS, from a run-time copy of the configuration that turns them on
+EXTRA_RULES_DIR := build/extra-rules
+signoff-extra-rules: final
+	@mkdir -p $(EXTRA_RULES_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_RULES_DIR)/nahanni_dpd.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/nahanni_dpd.toml
+	signoff run $(EXTRA_RULES_DIR)/nahanni_dpd.toml -D flow=$(FLOW_DIR) --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_RULES_DIR)/out
 
 # Full sign-off: the command in both modes at every corner, then the own checks of what it does not measure
 SIGNOFF_OUT := build/signoff/nahanni_dpd

@@ -16,6 +16,11 @@ synth = "$flow/orfs/results/ihp-sg13g2/nahanni_dpd/base/1_2_yosys.v"
 odb = "$flow/$final.odb"
 gds = "$flow/$final.gds"
 
+# Leave the kit's extra rule decks out of the full run, as a release of over 10,000 cells does
+# They run flat on one thread each, and the latch-up deck (extra4) ran over two and a half hours on this 4 mm2 die. They run on their own with `make signoff-extra-rules`.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
