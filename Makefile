@@ -40,7 +40,7 @@ CTS_KEY := $(call content_key,flow/scripts/cts_trial.tcl,$(PLACE_KEY))
 CLOCK_KEY := $(call content_key,flow/clock_route.mk flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_tools.tcl flow/scripts/report_clocks.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call content_key,flow/route.mk flow/scripts/global_route.tcl,$(CLOCK_KEY))
 DETAIL_KEY := $(call content_key,flow/scripts/detail_route.tcl,$(ROUTE_KEY))
-ECO_KEY := $(call content_key,flow/eco.mk flow/scripts/extract.tcl flow/scripts/eco.tcl,$(DETAIL_KEY))
+ECO_KEY := $(call content_key,flow/eco.mk flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_test_clock.tcl,$(DETAIL_KEY))
 FINAL_KEY := $(call content_key,flow/scripts/final.tcl,$(ECO_KEY))
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export FINAL_DEF := $(ORFS_RESULTS)/6_final.def
@@ -128,8 +128,11 @@ $(STAMP_DIR)/eco-$(ECO_KEY): $(STAMP_DIR)/route-$(DETAIL_KEY)
 	$(call run_stage,extract_route,EXTRACT_INPUT=5_2_route $(OPENROAD) flow/scripts/extract.tcl)
 	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco_func $(OPENROAD) flow/scripts/eco.tcl)
 	$(call run_stage,extract_eco_func,EXTRACT_INPUT=5_3_eco_func $(OPENROAD) flow/scripts/extract.tcl)
-	$(call run_stage,eco_shift,ECO_MODE=shift ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco $(OPENROAD) flow/scripts/eco.tcl)
-	@grep -hE "^5_3_eco|^ECO" $(LOG_DIR)/eco_func.log $(LOG_DIR)/eco_shift.log
+	$(call run_stage,eco_shift,ECO_MODE=shift ECO_INPUT=5_3_eco_func ECO_OUTPUT=5_3_eco_shift $(OPENROAD) flow/scripts/eco.tcl)
+	$(call run_stage,extract_eco_shift,EXTRACT_INPUT=5_3_eco_shift $(OPENROAD) flow/scripts/extract.tcl)
+	$(call run_stage,eco_test_clock,ECO_INPUT=5_3_eco_shift $(OPENROAD) flow/scripts/eco_test_clock.tcl)
+	$(call run_stage,eco_final,ECO_MODE=func ECO_FINAL=1 ECO_INPUT=5_3_eco_shift ECO_OUTPUT=5_3_eco $(OPENROAD) flow/scripts/eco.tcl)
+	@grep -hE "^5_3_eco|^ECO|^Test clock" $(LOG_DIR)/eco_func.log $(LOG_DIR)/eco_shift.log $(LOG_DIR)/eco_test_clock.log $(LOG_DIR)/eco_final.log
 	@touch $@
 
 # Final database and GDS, merged with the kit's cell and memory layouts by the ORFS stream-out

@@ -4,10 +4,14 @@
 # Sign-off reads the slow corner with 12% more capacitance than the flow's nominal extraction and the fast corner with 12% less, and a 0.03 ns hold margin left a memory data input 0.065 ns short there, so hold is repaired to 0.1 ns.
 # Setup was repaired to 0.02 ns on these wires, and sign-off then read +0.008 ns at the slow corner, so setup is repaired to 0.1 ns.
 export ECO_SETUP_SLACK_MARGIN = 0.1
+export ECO_FINAL_SETUP_SLACK_MARGIN = 0.4
 export ECO_HOLD_SLACK_MARGIN = 0.1
 
 # Clock pins more than the target ahead of their domain's latest register get a delay buffer, 0.05 ns inside the 0.6 ns skew limit
 export ECO_SKEW_TARGET_NS = 0.55
 export ECO_CLOCK_DELAY_LIMIT = 100
 export ECO_CLOCK_DELAY_CELL = sg13g2_buf_2
+
+# The final round reads the test clock plan of the shift round's database
+export ECO_TEST_CLOCK_PLAN = 5_3_eco_test_clock.txt
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

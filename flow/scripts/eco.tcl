@@ -2,6 +2,7 @@
 
 # Repair one mode a session, because a second SDC cannot replace the first one's pin-referenced port delays
 set mode $::env(ECO_MODE)
+set final_round [expr {[info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL)}]
 set stage_input $::env(FLOW_DIR)/$::env(ECO_INPUT).odb
 source flow/scripts/open_design.tcl
 source $::env(RC_TCL)
@@ -48,7 +49,7 @@ proc cell_states {} {
 # Nets of new, resized or moved cells lose their wires and are routed again; every other wire stays.
 read_sdc $::env([string toupper $mode]_SDC)
 lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
-# Both rounds run: the second one repairs slew and capacitance again on the wires that the first one routed
+# Every round repairs slew and capacitance on the wires that the round before routed
 remove_fillers
 set before [cell_states]
 set touched 0
@@ -58,7 +59,7 @@ global_route -start_incremental
 # Sign-off reads the slow corner with 12% more capacitance than this extraction, which took two memory enables
 # from just under their 0.595 ns pin limit to 0.668 ns, so slew and capacitance are repaired with a 15% margin.
 # The first round's own moves and reroute then took a memory output, u_solver.u_bank1.u_macro/A_DOUT[44], to 69.04 fF against its 64 fF limit at sign-off (routed run of commit 6cd9c3c), so the second round repairs them again on its newly extracted wires.
-if {$mode eq "func"} {
+if {$mode eq "func" && !$final_round} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 }
 repair_design -slew_margin 15 -cap_margin 15
@@ -70,7 +71,7 @@ repair_design -slew_margin 15 -cap_margin 15
 source flow/scripts/clock_tools.tcl
 set clock_delays 0
 set clock_names {clk_core clk_tx clk_obs clk_reg}
-for {set pass 1} {$mode eq "func" && $pass <= 3} {incr pass} {
+for {set pass 1} {$mode eq "func" && !$final_round && $pass <= 3} {incr pass} {
   set early_nets [dict create]
   foreach clock_name $clock_names {
     set sinks [register_sinks $clock_name]
@@ -114,9 +115,23 @@ for {set pass 1} {$mode eq "func" && $pass <= 3} {incr pass} {
   }
 }
 
+# Delay the test clock branches that the plan names
+if {$final_round} {
+  set plan [open $::env(FLOW_DIR)/$::env(ECO_TEST_CLOCK_PLAN)]
+  foreach {domain stages} [read $plan] {
+    if {$stages > 0} {
+      delay_pin [[$block findInst u_clocks.u_${domain}_mux.u_cell] findITerm A1] $stages sg13g2_buf_8
+    }
+  }
+  close $plan
+}
+
+# Repair setup to the final round's wider margin
+# Sign-off read u_solver.rows_total[0] to a rotation operand at -0.061 ns at the slow corner where this session read +0.310 ns (routed run of commit 952aeb3), because the path runs through a chain of sg13g2_buf_1 fanout buffers on long wires, which the 12% more capacitance of sign-off's slow corner slows most.
+set setup_margin [expr {$final_round ? $::env(ECO_FINAL_SETUP_SLACK_MARGIN) : $::env(ECO_SETUP_SLACK_MARGIN)}]
 if {$mode eq "func"} {
   repair_timing -setup -hold \
-    -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
+    -setup_margin $setup_margin \
     -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -verbose
@@ -125,6 +140,12 @@ if {$mode eq "func"} {
     -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -verbose
+}
+
+# Repair slew and capacitance again after the final round's hold buffers
+# In the rounds before, delay cells that hold repair put in front of memory inputs drove them over their slew limit (u_solver.u_bank0.u_macro/A_DIN[34], 0.602 ns against 0.595 ns at sign-off, routed run of commit 952aeb3), and the shift round's fanout buffers cost func setup that it does not see.
+if {$final_round} {
+  repair_design -slew_margin 15 -cap_margin 15
 }
 detailed_placement
 foreach inst [$block getInsts] {
