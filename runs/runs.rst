@@ -17,6 +17,15 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-24-third-routed
+     - commit 952aeb3 with the flow of e89d230
+     - GDS and sign-off
+     - +0.287 / +23.24 at sign-off
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,733,500 routed
    * - 2026-12-24-second-routed
      - commit 6cd9c3c
      - GDS and sign-off (drc unfinished at hand-in)

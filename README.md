@@ -7,41 +7,41 @@ It is one flat block, `nahanni_dpd`, in IHP SG13G2 with six kit SRAMs, and its m
 
 ![Routed layout](runs/nahanni_dpd_routed.png)
 
-The picture shows the routed block of commit 6cd9c3c: capture buffers and the correlation profile on the south edge, factor banks on the north edge, the aligned buffer on the east edge under the PLL keep-out in the north-east corner.
+The picture shows the routed block of commit 952aeb3 with the flow of commit e89d230: capture buffers and the correlation profile on the south edge, factor banks on the north edge, the aligned buffer on the east edge under the PLL keep-out in the north-east corner.
 
 ## Status
 
 The design is not signed off.
-The block has been taken from RTL to GDS, and the sign-off command has run in full on the routed database of commit 6cd9c3c (runs/2026-12-24-second-routed.rst).
-Every check that finished passed except electrical, where one memory data output drives 69.04 fF against its 64 fF limit at the slow corner; the drc check had not finished when these figures were taken, and on the same floorplan an earlier run's wells deck found two NW.b1 errors under the north factor banks.
-The project's own checks pass except clock insertion in shift, 2.731 ns at the slow corner against 2.7 ns.
+The frozen RTL of commit 952aeb3 has been taken from RTL to GDS with the flow of commit e89d230, and the sign-off command has run in full on that database (runs/2026-12-24-third-routed.rst).
+Every check passed except electrical, where one memory data output, u_align.u_profile.u_macro/A_DOUT[51], drives 71.02 fF against its 64 fF limit at the slow corner.
+The drc check ran the kit's main and wells decks, which found nothing; the extra rule decks run on their own (see Sign-off).
+The project's own checks, the scan shift test and the reset check pass.
 Open misses are listed in `signoff/pending`.
 
 RTL freeze is declared at commit 952aeb3, with the last RTL changes that the runs called for (runs/2026-12-24-rtl-comparison.rst and that commit's message).
 From then on an RTL change needs a reason from a report, a review or a failing test.
-The routed database is of commit 6cd9c3c; commit 952aeb3 changes only how rtl/coefficient_port.sv reads the store's next word (through a named wire, which Icarus Verilog needs), so `make` at that commit synthesizes a netlist that is not identical (about 1,460 of 168,000 cell lines differ) and has not yet been taken through layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,939 cycles, 239 a row | sign-off bench, commit 6cd9c3c |
-| Setup, func, sign-off | 0 at slow, typical and fast | +0.149 ns slow, +3.207 typical, +4.915 fast | runs/2026-12-24-second-routed.rst |
-| Setup, shift, sign-off | 0 | +22.776 ns slow | same |
-| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.123 slow, +0.067 typical, +0.010 fast; shift +0.265, +0.122, +0.045 | same |
-| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.555 ns, clk_tx 2.421, clk_obs 0.991, clk_reg 0.691 (func, slow); clk_test 2.731 in shift at slow (miss) | same, make signoff-own |
-| Clock skew within a domain | at most 0.6 ns | clk_core 0.552 ns, clk_tx 0.574, clk_test 0.574 (slow, the worst corner) | same |
-| clk_core/clk_tx insertion match at crossing flops | within 0.5 ns | mean gap 0.292 ns slow, 0.175 typical, 0.104 fast | same |
-| Hold buffers | at most 8% of cell area | 1.556% (1,644 cells) | same |
-| Utilization | at most 70%; 52% at the floorplan | 60.48% routed; 52.11% at the floorplan | same |
-| Static IR drop | at most 3% a rail | 0.84% VDD, 0.11% VSS, fed at 674 points | sign-off ir, same run |
-| Power | | 104 mW at the typical corner with the workload's activity | sign-off power, same run |
-| Electrical (slew, capacitance, fanout) | the Liberty limits | one pin over: u_solver.u_bank1.u_macro/A_DOUT[44], 69.04 fF against 64 fF at slow (miss) | sign-off electrical, same run |
-| Design rules | kit decks clean | not finished on this run; 2 NW.b1 from the wells deck on the run of 7f55874, same floorplan (miss) | runs/2026-12-24-first-routed.rst |
-| LVS, routing opens and shorts, antennas | clean | LVS and antenna passed; router 0 violations | sign-off lvs and antenna, commit 6cd9c3c |
-| RTL against the layout netlist | equal | passed: 37,735 points, 532 of them on 20,000 random cycles | sign-off rtl, same run |
+| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,938 cycles, 239 a row | sign-off bench, third routed pass |
+| Setup, func, sign-off | 0 at slow, typical and fast | +0.287 ns slow, +3.285 typical, +4.945 fast | runs/2026-12-24-third-routed.rst |
+| Setup, shift, sign-off | 0 | +23.238 ns slow | same |
+| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.193 slow, +0.107 typical, +0.034 fast; shift +0.306, +0.176, +0.094 | same |
+| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.484 ns, clk_tx 2.009, clk_obs 1.012, clk_reg 0.711 (func, slow); clk_test 2.648 in shift at slow | same, make signoff-own |
+| Clock skew within a domain | at most 0.6 ns | clk_core 0.529 ns, clk_tx 0.228, clk_test 0.529 in shift (slow, the worst corner) | same |
+| clk_core/clk_tx insertion match at crossing flops | within 0.5 ns | mean gap 0.262 ns slow, 0.142 typical, 0.079 fast | same |
+| Hold buffers | at most 8% of cell area | 1.505% (1,598 cells) | same |
+| Utilization | at most 70%; 52% at the floorplan | 60.47% routed; 52.04% at the floorplan | same |
+| Static IR drop | at most 3% a rail | 0.10% and 0.14% on the two rails, fed at 699 points | sign-off ir, same run |
+| Power | | 104.5 mW at the typical corner with the workload's activity | sign-off power, same run |
+| Electrical (slew, capacitance, fanout) | the Liberty limits | one pin over: u_align.u_profile.u_macro/A_DOUT[51], 71.02 fF against 64 fF at slow (miss) | sign-off electrical, same run |
+| Design rules | kit decks clean | main and wells decks clean; extra rule decks see runs/2026-12-24-third-routed.rst | sign-off drc, same run |
+| LVS, routing opens and shorts, antennas | clean | passed; router 0 violations | sign-off lvs, routing and antenna, same run |
+| RTL against the layout netlist | equal | passed: 37,735 points, 531 of them on 20,000 random cycles | sign-off rtl, same run |
 | Scan chains | none over 1,000 flops; shift through every chain | 16 chains, the 13 on clk_core at most 894 flops; shift test passed on the final netlist | make test-scan, same run |
 | Size | about 33,000 cells planned; sign-off ceiling | sign-off size passed (see below) | same run |
-| Coverage | 90% of lines and branches | passed, 24 points left uncovered (98.9% of lines and 97.8% of branches in CI at 9ad2a4f) | sign-off coverage, same run |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | sign-off mutants, same run |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | sign-off coverage, same run |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20; the five survivors are discussed in doc/verification.rst | sign-off mutants, same run |
 | Fixed-point accuracy | coefficient error at most -40 dB | -43.4 dB on the workload case; four of eight other draws miss (worst -37.0 dB) | `python3 model/accuracy.py` |
 
 The block is larger than planned.
@@ -75,11 +75,12 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 | `make cts` | the clock trees of both modes, then setup and hold repair at the slow and fast corners |
 | `make grt` | global routing, with repair on its parasitics |
 | `make route` | detailed routing, antenna repair and fill |
-| `make eco` | extraction, then the timing ECO on the routed database: port buffers, slew, setup and hold in func, then shift, each with a reroute and antenna repair |
+| `make eco` | extraction, then the timing ECO on the routed database in three rounds, each on the wires that the round before routed, with a reroute and antenna repair: port buffers, slew and capacitance, early clock pins, setup and hold in func; slew, capacitance and hold in shift; then test clock balance, slew, capacitance, setup to a wider margin and hold in func again |
 | `make final` | final report, DEF, netlist, SPEF and GDS |
 | `make power-sources` | writes signoff/power_sources.toml, the IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps |
 | `make check-power-sources` | fails if the committed feed points no longer match the final grid |
 | `make signoff` | everything above, then the sign-off command in both modes at every corner, the own layout checks, the scan shift test and the reset check |
+| `make signoff-extra-rules` | the kit's extra rule decks alone on the final GDS, which the full sign-off run leaves out |
 | `make signoff-own` | the own layout checks alone, on the final database |
 | `make test-checks` | each own layout check on good and bad cases in tests/cases/clock_checks |
 | `make test-scan`, `make test-scan-negative` | the scan shift test on the final netlist, and its run on a netlist with six broken chains |
@@ -89,13 +90,13 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 
 A stage is redone when the content of its inputs changes, and `FLOW_DIR` chooses its build folder.
 Build products go to `build/`, which can be a link to a folder elsewhere.
-A full build to GDS takes about two hours on eight threads, most of it in detailed routing and the ECO's reroute, and the sign-off run longer still: its drc check had run over two hours without finishing on the first routed pass (runs/2026-12-24-first-routed.rst).
+A full build to GDS takes about two and a half hours on eight threads, most of it in detailed routing and the three ECO rounds' reroutes, and the full sign-off run about 35 minutes more (runs/2026-12-24-third-routed.rst).
 
 ## Sign-off
 
 `make signoff` rebuilds the block from the checkout to GDS and then runs, in order:
 
-1. `signoff run signoff/nahanni_dpd.toml` in full: modes func and shift at the slow, typical and fast corners, the six macros, the listed crossings, clk_core and clk_tx as related clocks, the power workload and the IR feed points of signoff/power_sources.toml.
+1. `signoff run signoff/nahanni_dpd.toml` in full: modes func and shift at the slow, typical and fast corners, the six macros, the listed crossings, clk_core and clk_tx as related clocks, the power workload and the IR feed points of signoff/power_sources.toml. The drc check runs the kit's main and wells decks but not its extra rule decks, as a release of a design of over 10,000 cells does, because those run flat on one thread each and took 7,914 s on this die (the layout of commit 6cd9c3c). `make signoff-extra-rules` runs them on their own.
 2. `make signoff-own`: what the command does not measure, from the final database with its extracted parasitics, one corner for each OpenROAD session: clock insertion at the latest register (2.7 ns) and skew (0.6 ns) for each clock in both modes at every corner, the clk_core/clk_tx insertion match at the crossing flops (0.5 ns), hold buffers as a share of standard-cell area by launching and capturing clock (8%), and utilization as the plan defines it. The clock-pin slew check judges only a clock transition limit set by the constraints, and they set none, so it has nothing to judge. Each check fails on a bad case in `make test-checks`.
 3. `make test-scan`: a pattern shifted through all 16 chains of the final netlist (item DR5 of the design review).
 4. `make test-reset`: a four-state Icarus simulation of the RTL in which no control output may be unknown after reset.
