@@ -120,6 +120,7 @@ Second sign-off
 
 The slew miss and the setup miss are gone, and every other check passed.
 The drc item failed only because the run read signoff/pending before its drc row, now stale, was removed; the decks found nothing.
+Sign-off ran once more on the same database with the updated list (``--record``, six jobs) and ended ``SIGNOFF OPEN nahanni_dpd (not signed off): 29 passed; open: electrical``, with the same figures; runs/signoff.csv is from that run.
 The capacitance miss is unchanged: the net joins the memory pin to one flop, and every ECO round's repair_design reported capacitance violations on its extracted wires but left this net unbuffered.
 Buffering such a memory output at its pin in the ECO, or placing its read flop by the pin, is the next step.
 
@@ -197,4 +198,4 @@ Design rules
 The kit's extra rule decks run flat on one thread each.
 On the layout of commit 6cd9c3c a drc run with them (``signoff run --only drc``) took 7,914 s and found only the two NW.b1 errors that this pass removes; every extra deck was clean.
 The full sign-off run therefore leaves them out, as a release of a design of over 10,000 cells does (decks.extra_rules = false), and ``make signoff-extra-rules`` runs them on their own.
-On this pass's GDS before the final ECO round, such a run found nothing in the main, wells and extra1, extra2, extra3 and extra5 decks; extra0 and extra4 had not finished when this record was written.
+On this pass's GDS before the final ECO round, such a run found nothing in the main, wells and extra0, extra1, extra2, extra3 and extra5 decks; extra4 (latch-up) had not finished when this record was written.

@@ -13,7 +13,7 @@ The picture shows the routed block of commit 952aeb3 with the flow of commit e89
 
 The design is not signed off.
 The frozen RTL of commit 952aeb3 has been taken from RTL to GDS with the flow of commit e89d230, and the sign-off command has run in full on that database (runs/2026-12-24-third-routed.rst).
-Every check passed except electrical, where one memory data output, u_align.u_profile.u_macro/A_DOUT[51], drives 71.02 fF against its 64 fF limit at the slow corner.
+Its verdict is SIGNOFF OPEN: every check passed except electrical, where one memory data output, u_align.u_profile.u_macro/A_DOUT[51], drives 71.02 fF against its 64 fF limit at the slow corner, and that miss is listed.
 The drc check ran the kit's main and wells decks, which found nothing; the extra rule decks run on their own (see Sign-off).
 The project's own checks, the scan shift test and the reset check pass.
 Open misses are listed in `signoff/pending`.
