@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 33,000 cells; the ceiling is twice that
+# Planned size was about 33,000 cells, and the ceiling twice that; the frozen design has about 81,000 logic cells with two rotation units, within 1.5 times this figure
 cells = 66000
 
 [limits]
@@ -101,3 +101,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_solve_cycles"
 max = 119999
+
+# Outline at RTL freeze: 2307.36 x 1776.60 um, 1.3:1, gives 52% starting utilization for the frozen netlist; a little room for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 4120000
