@@ -217,3 +217,67 @@ The NMSE of -41.0 dB is set by the 40 dB SNR of the observation.
 The script also solves eight other draws of the workload's signal and noise (seeds 1 to 8).
 Their coefficient errors range from -48.1 dB to -37.0 dB, and four of the eight lie above -40 dB, so the command reports a failure.
 Their basis condition numbers lie between 1,368 and 2,673.
+
+``python3 model/accuracy_budget.py`` splits the coefficient error by stage on all nine draws, in about 20 s.
+It rebuilds the solver's fold with every width of ``model/solver.py`` as a parameter, checks that the nominal widths give the model's coefficients bit for bit on every draw, and makes one stage exact at a time by giving it so many more bits that its rounding no longer shows.
+A stage alone is the error with every other stage exact; back-substitution is measured on the factor of the nominal fold, and the port as the Q2.14 rounding of the double-precision solution.
+The errors of the stages are not independent and partly cancel, so they do not add exactly: making one stage exact can make a single draw worse by a few dB.
+The table gives the worst draw, seed 6, and the median of the nine draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seed 6
+     - Median
+     - What sets it
+   * - Total, as model/accuracy.py measures it
+     - -37.0 dB
+     - -40.4 dB
+     -
+   * - Basis terms in Q1.23
+     - -53.8 dB
+     - -55.4 dB
+     - the rounding of the products; not part of the metric, which solves the same rows in double precision
+   * - Fold, row operands alone
+     - -67.0 dB
+     - -67.0 dB
+     - 16-bit multiplier operands rounded from the 24-bit row elements, each at its own norm
+   * - Fold, factor operands alone
+     - -34.8 dB
+     - -43.1 dB
+     - 16-bit high parts (floor) of the factor elements at the norm of the whole factor row, in s R, c R and the vectoring
+   * - Fold, c and s alone
+     - -48.5 dB
+     - -56.5 dB
+     - 16-bit rotation coefficients
+   * - Fold, rotation norm alone
+     - -52.4 dB
+     - -55.7 dB
+     - reciprocal square root from the seed table and one Newton step in Q2.14, after the floor alignment of r and x
+   * - Fold, mantissas alone
+     - -44.2 dB
+     - -50.9 dB
+     - 24-bit rounding of every combine result, with one exponent a factor row
+   * - Fold, initial diagonal alone
+     - -102.2 dB
+     - -111.6 dB
+     - DELTA = 16 as a ridge term
+   * - Fold with exact factor operands, every other stage nominal
+     - -45.5 dB
+     - -49.0 dB
+     - the other fold stages together
+   * - Back-substitution
+     - -73.5 dB
+     - -72.8 dB
+     - 16-bit high parts of the factor at the row's norm, and each Q2.14 coefficient fed to the rows above; the division is exact and rounded, with no reciprocal
+   * - Coefficient port, Q2.14
+     - -81.1 dB
+     - -81.9 dB
+     - the port's 16-bit format
+
+The factor operands set the miss.
+A factor row's norm is the least over its elements, so its largest element sets the high parts of all of them, and every rotated row takes s times these 16-bit high parts, whose low byte is dropped.
+The rows of the linear terms hold the strongest columns, and their elements towards the higher-order terms lie far below the row's largest: on seed 6, factor row 0 holds five elements 38 to 44 dB below its diagonal, whose high parts keep 8 bits of magnitude against the diagonal's 15, and row 1 one element 62 dB below its largest, which keeps 4.
+With the factor operands exact and every other stage as built, the worst draw reaches -45.5 dB and the median -49.0 dB.
+Back-substitution and the coefficient port add below -70 dB and -80 dB, so the port's 16-bit format does not limit the figure.
