@@ -10,7 +10,10 @@ many more bits that its rounding no longer shows. Each stage is measured two
 ways on every draw: alone (every other stage exact, so the error is this
 stage's own) and left out (every other stage nominal, so the error is what
 remains without it). Back-substitution and the port are measured on the
-factor of the nominal fold, in double precision. The metric and the draws are
+factor of the nominal fold, in double precision. The script also gives the
+figures of the proposed change, off-diagonal factor operands at the element's
+own norm (solver.solve with factor_norm_mode "element"), which the RTL does not
+have. The metric and the draws are
 those of model/accuracy.py: the energy of the coefficient difference against
 a double-precision least-squares solve of the same rows, relative to that
 solution's energy, on the workload case and on seeds 1 to 8.
@@ -46,6 +49,7 @@ class Widths:
     rotation: int = 16          # c and s
     root: str = "table"         # "table": seed and one Newton step to Q2.14; "exact": correctly rounded
     align_guard: int = 0        # extra bits of the aligned operands in the vectoring's power
+    factor_norm: str = "row"    # off-diagonal factor operands at the row's norm, or at the element's own ("element")
 
     @property
     def norm_limit(self):
@@ -53,6 +57,7 @@ class Widths:
 
 
 NOMINAL = Widths()
+PROPOSED = Widths(factor_norm="element")
 EXACT = Widths(mantissa=64, row_operand=64, factor_operand=64, rotation=48, root="exact", align_guard=32)
 
 
@@ -171,21 +176,23 @@ class Fold:
 
             for j in range(k + 1, columns):
                 part_i, part_q = self.element[k][j]
-                high_i, low_i = self.split(part_i, factor_norm)
-                high_q, low_q = self.split(part_q, factor_norm)
+                part_norm = self.element_norm(part_i, part_q) if w.factor_norm == "element" else factor_norm
+                part_exponent = self.exponent[k] - part_norm
+                high_i, low_i = self.split(part_i, part_norm)
+                high_q, low_q = self.split(part_q, part_norm)
                 a_i = self.operand(mantissa[j][0], norm[j])
                 a_q = self.operand(mantissa[j][1], norm[j])
                 row_exponent = exponent[j] - norm[j]
 
-                updated_i = self.combine((c * high_i << high_up) + (low_i << low_up), factor_exponent, factor_fraction,
+                updated_i = self.combine((c * high_i << high_up) + (low_i << low_up), part_exponent, factor_fraction,
                                          s_i * a_i + s_q * a_q, row_exponent + s_exponent, row_fraction, new_exponent)
-                updated_q = self.combine((c * high_q << high_up) + (low_q << low_up), factor_exponent, factor_fraction,
+                updated_q = self.combine((c * high_q << high_up) + (low_q << low_up), part_exponent, factor_fraction,
                                          s_i * a_q - s_q * a_i, row_exponent + s_exponent, row_fraction, new_exponent)
                 self.element[k][j] = (updated_i, updated_q)
                 new_norm = min(new_norm, self.element_norm(updated_i, updated_q))
 
                 row_result = max(row_exponent, factor_exponent + s_exponent + 1) + 1
-                rotate_exponent = factor_exponent + s_exponent
+                rotate_exponent = part_exponent + s_exponent
                 rotated_i = self.combine(s_q * high_q - s_i * high_i, rotate_exponent, high_fraction,
                                          c * a_i, row_exponent, row_fraction, row_result)
                 rotated_q = self.combine(-(s_i * high_q + s_q * high_i), rotate_exponent, high_fraction,
@@ -342,6 +349,17 @@ def measure(seed):
     result["back_operands"] = error_db(back_exact(high_parts(nominal)), exact)
     result["back_terms"] = error_db(back_rounded_terms(factor), exact)
     result["port"] = error_db(round_q14(double), double)
+
+    # The proposed change: off-diagonal factor operands at the element's own norm (solver.py, factor_norm_mode)
+    proposed = solver.solve(rows, config.delta, config.diag_threshold, "element")["coefficients"]
+    changed = fold(rows, PROPOSED, config.delta)
+    result["bit_exact"] &= solver.back_substitute(changed.solver_factor(), config.diag_threshold) == proposed
+    result["proposed"] = error_db(np.array([complex(*value) for value in proposed]) / COEFFICIENT_SCALE, double)
+    result["proposed fold"] = error_db(back_exact(changed.matrix()), double)
+    alone = replace(EXACT, factor_operand=NOMINAL.factor_operand, factor_norm="element")
+    result["proposed factor alone"] = error_db(back_exact(fold(rows, alone, config.delta).matrix()), double)
+    result["proposed back"] = error_db(np.array([complex(*value) for value in proposed]) / COEFFICIENT_SCALE,
+                                       back_exact(changed.matrix()))
     return result
 
 
@@ -367,7 +385,11 @@ def main():
     table += [("back-substitution, on the fold's factor", "back"),
               ("  16-bit high parts alone", "back_operands"),
               ("  Q2.14 coefficients fed back alone", "back_terms"),
-              ("port, Q2.14 of the double solution", "port")]
+              ("port, Q2.14 of the double solution", "port"),
+              ("proposed: factor operands at their own norm", "proposed"),
+              ("  fold, with exact back-substitution", "proposed fold"),
+              ("  factor operands alone", "proposed factor alone"),
+              ("  back-substitution, on the fold's factor", "proposed back")]
 
     print("Coefficient error against a double-precision solve of the same rows, dB")
     print("(alone: every other stage exact; without: that stage exact, every other nominal)")
@@ -384,9 +406,14 @@ def main():
     worst = max(results, key=lambda result: result["total"])
     above = sum(result["total"] > TARGET_DB for result in results)
     print()
-    print(f"worst draw {label(worst['seed'])}: total {worst['total']:.1f} dB, "
+    print(f"as built, worst draw {label(worst['seed'])}: total {worst['total']:.1f} dB, "
           f"{above} of {len(results)} draws above {TARGET_DB:.0f} dB")
-    print("the nominal fold and the block's back-substitution match solver.py bit for bit on every draw")
+    worst = max(results, key=lambda result: result["proposed"])
+    above = sum(result["proposed"] > TARGET_DB for result in results)
+    print(f"proposed, worst draw {label(worst['seed'])}: total {worst['proposed']:.1f} dB, "
+          f"{above} of {len(results)} draws above {TARGET_DB:.0f} dB")
+    print("the parametrized fold and the block's back-substitution match solver.py bit for bit on every draw, "
+          "as built and proposed")
     return 0
 
 

@@ -108,8 +108,15 @@ class Factor:
         self.element = [[(0, 0)] * COLUMNS for _ in range(TERMS)]
 
 
-def fold_row(factor, row):
+# Norm at which an off-diagonal factor element gives its operands: "row", the factor row's norm, as the RTL
+# does; or "element", the element's own norm, the proposed change that doc/plan/model.rst (Accuracy)
+# describes and that the RTL does not have.
+FACTOR_NORMS = ("row", "element")
+
+
+def fold_row(factor, row, factor_norm_mode="row"):
     """Fold one basis row (17 complex Q1.23 elements) into the factor."""
+    assert factor_norm_mode in FACTOR_NORMS
     mantissa = [(element[0], element[1]) for element in row]
     exponent = [0] * COLUMNS
     norm = [element_norm(*element) for element in mantissa]
@@ -133,16 +140,20 @@ def fold_row(factor, row):
         new_norm = element_norm(diag, 0)
 
         for j in range(k + 1, COLUMNS):
-            high_i, low_i = split(factor.element[k][j][0], factor_norm)
-            high_q, low_q = split(factor.element[k][j][1], factor_norm)
+            part_i, part_q = factor.element[k][j]
+            # The element's own norm is never below the row's, so the row's bounds still hold
+            part_norm = element_norm(part_i, part_q) if factor_norm_mode == "element" else factor_norm
+            part_exponent = factor.exponent[k] - part_norm
+            high_i, low_i = split(part_i, part_norm)
+            high_q, low_q = split(part_q, part_norm)
             a_i = operand(mantissa[j][0], norm[j])
             a_q = operand(mantissa[j][1], norm[j])
             row_exponent = exponent[j] - norm[j]
 
             # Factor element: c R + conj(s) a
-            updated_i = combine(c * high_i + (low_i << 7), factor_exponent,
+            updated_i = combine(c * high_i + (low_i << 7), part_exponent,
                                 s_i * a_i + s_q * a_q, row_exponent + s_exponent, new_exponent)
-            updated_q = combine(c * high_q + (low_q << 7), factor_exponent,
+            updated_q = combine(c * high_q + (low_q << 7), part_exponent,
                                 s_i * a_q - s_q * a_i, row_exponent + s_exponent, new_exponent)
             factor.element[k][j] = (updated_i, updated_q)
             new_norm = min(new_norm, element_norm(updated_i, updated_q))
@@ -150,9 +161,9 @@ def fold_row(factor, row):
             # Row element: c a - s R
             row_result = max(row_exponent, factor_exponent + s_exponent + 1) + 1
             assert EXPONENT_MIN <= row_result <= EXPONENT_MAX
-            rotated_i = combine(s_q * high_q - s_i * high_i, factor_exponent + s_exponent,
+            rotated_i = combine(s_q * high_q - s_i * high_i, part_exponent + s_exponent,
                                 c * a_i, row_exponent, row_result)
-            rotated_q = combine(-(s_i * high_q + s_q * high_i), factor_exponent + s_exponent,
+            rotated_q = combine(-(s_i * high_q + s_q * high_i), part_exponent + s_exponent,
                                 c * a_q, row_exponent, row_result)
             mantissa[j] = (rotated_i, rotated_q)
             exponent[j] = row_result
@@ -203,10 +214,10 @@ def back_substitute(factor, diag_threshold):
     return coefficients
 
 
-def solve(rows, delta, diag_threshold):
+def solve(rows, delta, diag_threshold, factor_norm_mode="row"):
     factor = Factor(delta)
     for row in rows:
-        fold_row(factor, row)
+        fold_row(factor, row, factor_norm_mode)
     coefficients = back_substitute(factor, diag_threshold)
     if coefficients is None:
         return dict(result='ill_conditioned', coefficients=[(0, 0)] * TERMS)

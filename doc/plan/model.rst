@@ -218,7 +218,7 @@ The script also solves eight other draws of the workload's signal and noise (see
 Their coefficient errors range from -48.1 dB to -37.0 dB, and four of the eight lie above -40 dB, so the command reports a failure.
 Their basis condition numbers lie between 1,368 and 2,673.
 
-``python3 model/accuracy_budget.py`` splits the coefficient error by stage on all nine draws, in about 20 s.
+``python3 model/accuracy_budget.py`` splits the coefficient error by stage on all nine draws, in under half a minute with a process a draw.
 It rebuilds the solver's fold with every width of ``model/solver.py`` as a parameter, checks that the nominal widths give the model's coefficients bit for bit on every draw, and makes one stage exact at a time by giving it so many more bits that its rounding no longer shows.
 A stage alone is the error with every other stage exact; back-substitution is measured on the factor of the nominal fold, and the port as the Q2.14 rounding of the double-precision solution.
 The errors of the stages are not independent and partly cancel, so they do not add exactly: making one stage exact can make a single draw worse by a few dB.
@@ -281,3 +281,17 @@ A factor row's norm is the least over its elements, so its largest element sets 
 The rows of the linear terms hold the strongest columns, and their elements towards the higher-order terms lie far below the row's largest: on seed 6, factor row 0 holds five elements 38 to 44 dB below its diagonal, whose high parts keep 8 bits of magnitude against the diagonal's 15, and row 1 one element 62 dB below its largest, which keeps 4.
 With the factor operands exact and every other stage as built, the worst draw reaches -45.5 dB and the median -49.0 dB.
 Back-substitution and the coefficient port add below -70 dB and -80 dB, so the port's 16-bit format does not limit the figure.
+
+``model/solver.py`` has a change that removes the miss, as the option ``factor_norm_mode="element"`` of ``solve`` and ``fold_row``.
+The RTL does not have it, so the refit, the stored cases and model/accuracy.py keep the default, ``"row"``, which is the block as built.
+With the change, each off-diagonal factor element gives its high and low parts, for s R and for c R, at its own norm rather than its row's, at the exponent E[k] less that norm.
+An element's norm is never below its row's, so the bounds E' and F'j and the least combine shift of 7 still hold, and the diagonal, the vectoring and back-substitution keep the row's norm.
+The nine draws then give -51.1, -46.9, -45.1, -52.0, -44.3, -55.2, -46.0, -52.1 and -47.5 dB (the workload case, then seeds 1 to 8), so every draw meets the target, the worst by 4.3 dB on seed 4, with a median of -47.5 dB.
+The factor operands alone fall to -51.3 dB on their worst draw and -56.5 dB median, below the mantissas and c and s.
+On 60 further draws, seeds 9 to 68, which the check does not run, the block as built misses on 28 (worst -28.9 dB) and the change on none (worst -41.3 dB, median -48.0 dB); the synthetic rows of model/solver_check.py stay between -57.6 and -63.2 dB.
+
+The RTL change is not small.
+In each rotation unit the factor word goes from the bank's read register through the shift by the row's norm straight into the operand registers of the s R products, and that path was the worst setup path of the second routed pass (+0.149 ns at the slow corner, context_1 to operand_b[37]).
+The element's norm, a leading-sign count over the top 9 bits of I and Q and the lesser of the two, would sit in front of that shift.
+It needs either one more register stage on the factor read, with the bank read issued a cycle earlier and the bank schedule's rule that unit u accesses only in cycles equal to u modulo 3 worked out again, or the norm of every factor element kept from the combine that writes it, 136 norms of 4 bits in 544 flops with a 136-way read multiplexer.
+Either way each unit's factor-part fine shifts grow by the element's extra norm d of 0 to 7, carried to the align stage in a 3-bit pipeline: fine_shift(row_lead + d), or 1 + d, for a', and the held factor shift plus d, limited to 31, for R'.
