@@ -109,8 +109,8 @@ class Factor:
 
 
 # Norm at which an off-diagonal factor element gives its operands: "row", the factor row's norm, as the RTL
-# does; or "element", the element's own norm, the proposed change that doc/plan/model.rst (Accuracy)
-# describes and that the RTL does not have.
+# does; or "element", the element's own norm, a change that the RTL does not have (specification, Reference
+# model, Accuracy).
 FACTOR_NORMS = ("row", "element")
 
 
