@@ -35,10 +35,10 @@ content_key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/config.mk,$(RTL_FILES))
 FLOORPLAN_KEY := $(call content_key,flow/scripts/open_design.tcl flow/scripts/floorplan.tcl flow/scripts/pin_groups.tcl flow/scripts/power_grid.tcl,$(SYNTH_KEY))
-PLACE_KEY := $(call content_key,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl $(CONSTRAINT_FILES),$(FLOORPLAN_KEY))
+PLACE_KEY := $(call content_key,flow/scripts/place.tcl flow/scripts/macro_loads.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl $(CONSTRAINT_FILES),$(FLOORPLAN_KEY))
 CTS_KEY := $(call content_key,flow/scripts/cts_trial.tcl,$(PLACE_KEY))
 CLOCK_KEY := $(call content_key,flow/clock_route.mk flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_tools.tcl flow/scripts/report_clocks.tcl,$(PLACE_KEY))
-ROUTE_KEY := $(call content_key,flow/route.mk flow/scripts/global_route.tcl,$(CLOCK_KEY))
+ROUTE_KEY := $(call content_key,flow/route.mk flow/scripts/global_route.tcl flow/scripts/macro_loads.tcl,$(CLOCK_KEY))
 DETAIL_KEY := $(call content_key,flow/scripts/detail_route.tcl,$(ROUTE_KEY))
 ECO_KEY := $(call content_key,flow/eco.mk flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_test_clock.tcl,$(DETAIL_KEY))
 FINAL_KEY := $(call content_key,flow/scripts/final.tcl,$(ECO_KEY))
@@ -99,6 +99,7 @@ $(STAMP_DIR)/floorplan-$(FLOORPLAN_KEY): $(STAMP_DIR)/synth-$(SYNTH_KEY)
 
 $(STAMP_DIR)/place-$(PLACE_KEY): $(STAMP_DIR)/floorplan-$(FLOORPLAN_KEY)
 	$(call run_stage,place,$(OPENROAD) flow/scripts/place.tcl)
+	@grep -hE "^Memory outputs|memory output load" $(LOG_DIR)/place.log
 	$(call report_setup,$(FLOW_DIR)/3_place.odb,place,0)
 	@touch $@
 

@@ -86,6 +86,11 @@ export SCAN_CHAIN_LIMIT = 1000
 export PLACE_DENSITY = 0.60
 export NUM_CORES = 8
 
+# Memory outputs are buffered at their pins
+# Every output of the kit's memories has a 0.064 pF limit in the slow Liberty, and a read register placed some 280 um from its pin put 71 fF on one of them after routing.
+export MEMORY_OUTPUT_BUFFER = sg13g2_buf_2
+export MEMORY_OUTPUT_CAP_LIMIT = 0.064
+
 # Clock tree trial
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60

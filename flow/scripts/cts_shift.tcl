@@ -17,11 +17,26 @@ source flow/scripts/clock_tools.tcl
 # Buffer the test clock's wire to the muxes
 # Functional mode has no clk_test, so the tree leaves its long net from the port to the four muxes bare.
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+
+# Drive the core mux's test input straight from the port
+# The repair hangs the core mux two buffers down the trunk to the other three muxes, which put clk_test's latest register 0.16 ns behind clk_core's in shift (2.648 ns against the 2.7 ns limit, routed run of commit 952aeb3). From the port, the test input sees the same wire as the clk_core input beside it, so clk_test's insertion follows clk_core's. Buffers left without a load are removed.
+set core_mux [$block findInst u_clocks.u_core_mux.u_cell]
+set test_input [$core_mux findITerm A1]
+set trunk_net [$test_input getNet]
+$test_input disconnect
+$test_input connect [[$block findBTerm clk_test] getNet]
+while {[llength [$trunk_net getITerms]] == 1} {
+  set buffer [[lindex [$trunk_net getITerms] 0] getInst]
+  set next_net [[$buffer findITerm A] getNet]
+  puts "Test trunk buffer [$buffer getName] removed"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $trunk_net
+  set trunk_net $next_net
+}
 estimate_parasitics -placement
 
 # Balance the test clock's branches
 # In shift every domain runs on clk_test through its own mux, and the shallow clk_obs and clk_reg trees would clock their registers early, so each mux's test input gets buffers until its registers meet clk_core's.
-set core_mux [$block findInst u_clocks.u_core_mux.u_cell]
 set reference [mean_arrival [leaf_sinks [[$core_mux findITerm X] getNet]]]
 foreach domain {tx obs reg} {
   set mux [$block findInst u_clocks.u_${domain}_mux.u_cell]

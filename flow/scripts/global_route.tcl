@@ -72,6 +72,8 @@ global_connect
 
 # Report the routed estimate
 report_stage 5_1_grt func
+source flow/scripts/macro_loads.tcl
+report_macro_loads 5_1_grt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::env(REPORT_DIR)/5_1_grt_func_setup.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $::env(REPORT_DIR)/5_1_grt_func_hold.txt
 report_clock_latency -digits 3 > $::env(REPORT_DIR)/5_1_grt_clock_latency.txt

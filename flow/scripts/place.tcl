@@ -18,6 +18,30 @@ place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 write_db $::env(FLOW_DIR)/3_1_global_place.odb
 
+# Buffer every memory output at its pin
+# The buffer stands just outside the memory's pin edge, so the pin drives only a stub, and the wire to the read register is the buffer's. The stub is kept from later repairs, which would otherwise remove the buffer from a critical read path.
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set memory_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    if {[$pin_box yMin] - [$memory_box yMin] > [$memory_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$memory_box yMax] / double($dbu) + 4.0}]
+    } else {
+      set y [expr {[$memory_box yMin] / double($dbu) - 8.0}]
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $::env(MEMORY_OUTPUT_BUFFER) -net [get_nets -of_objects $pin] \
+      -location [list $x $y] -buffer_name memory_output_buffer
+    set_dont_touch [get_nets -of_objects $pin]
+    incr memory_buffers
+  }
+}
+puts "Memory outputs buffered at their pins: $memory_buffers"
+
 # Put each reset synchronizer among the registers of its domain
 # The placer drew the synchronizers towards their reset ports on the north edge: clk_tx's pair sat 1 mm east of its domain, and the tree reached it through 0.4 ns of wire buffers, 0.43 ns after the domain's mean and over the insertion limit in shift (routed run of commit 6cd9c3c). At the centroid of the other sinks of their clock net they sit on an ordinary leaf, and the long wire is the reset port's, which the synchronizer absorbs.
 foreach inst [$block getInsts] {
@@ -59,6 +83,9 @@ repair_design
 
 # Legalize
 detailed_placement
+estimate_parasitics -placement
+source flow/scripts/macro_loads.tcl
+report_macro_loads 3_place
 optimize_mirroring
 check_placement -verbose
 global_connect
