@@ -168,7 +168,7 @@ check-power-sources: $(STAMP_DIR)/final-$(FINAL_KEY)
 
 image-routed: $(STAMP_DIR)/final-$(FINAL_KEY)
 	@mkdir -p runs
-	$(PYTHON_EXE) flow/save_image.py $(FINAL_DEF) runs/nahanni_dpd_routed.png
+	$(PYTHON_EXE) flow/save_image.py --units $(FINAL_DEF) runs/nahanni_dpd_routed.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
