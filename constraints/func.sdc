@@ -88,7 +88,7 @@ set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_tx_n rst_obs_n rst_reg_n}]
 
 # Capture start, clk_tx to clk_obs
-# Bound the start level and its sequence bit to one clk_obs period and drop hold, because they enter a two-stage synchronizer in clk_obs.
+# Bound the start level to one clk_obs period and drop hold, because it enters a two-stage synchronizer in clk_obs.
 set_max_delay 16.666 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_obs]
 set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_obs]
 
