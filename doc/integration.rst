@@ -1,49 +1,671 @@
 Integration notes
 =================
 
-Nahanni-DPD is delivered as a hard block with six kit SRAMs inside.
-This page gives what you need to place it in the exciter chip.
+Nahanni-DPD is a hard block, ``nahanni_dpd``, in IHP SG13G2.
+It is flat, contains six kit SRAMs, and takes its supply on TopMetal1 straps that your TopMetal2 straps cross.
+Unless a table names another source, every figure here comes from the third routed pass, the RTL of commit 952aeb3 with the flow of commit e89d230, and its sign-off run (run record Third routed pass and sign-off of commit 952aeb3).
+Figures are kept in tables so that you can replace them from the final run.
 
 Outline and keep-out
 --------------------
 
-The block is a rectangle 1.3 times as wide as it is tall.
-Its size follows the synthesized netlist at 52% utilization, so take the current figure from the README rather than from this page.
-The north-east corner is left for the exciter PLL: a square of one quarter of the block height, plus a 10 um halo on its west and south sides, with no cells and no routing on Metal1 to Metal5.
-The block has no supply straps in that square either.
-
-Pins
-----
+The block is a rectangle with its origin at the lower-left corner.
+The north-east corner is left free for the exciter PLL.
+The keep-out is a square of one quarter of the die height, widened by a 10 um halo on its west and south sides.
+Inside it the block has a placement blockage and routing obstructions on Metal1 to Metal5 and TopMetal1, so it holds no cells, no signal wires and no supply straps.
+The block has no shapes on TopMetal2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Item
+     - Lower-left (um)
+     - Upper-right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 2307.36, 1776.60
+     - 2307.36 x 1776.60
+   * - Core
+     - 10.08, 11.34
+     - 2297.28, 1765.26
+     - 2287.20 x 1753.92
+   * - PLL keep-out, with halo
+     - 1853.21, 1322.45
+     - 2307.36, 1776.60
+     - 454.15 x 454.15
+
+Pins
+----
+
+Each interface has its pins on one edge, in the span that the macros leave free.
+Signal pins on the north and south edges are Metal2 rectangles of 0.20 x 0.72 um, and those on the east and west edges are Metal3 rectangles of 0.72 x 0.20 um.
+The order of the pins inside a span is chosen by the pin placer and can change from run to run, so take the exact places from the abstract (see Views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
      - Pins
-   * - West, above the actuator capture buffer
+     - Edge, layer
+     - Allowed span (um)
+     - Used span (um)
+   * - Actuator tap and coefficient port
      - act_*, coef_*
-   * - South, between the observation capture buffer and the correlation profile memory
+     - West, Metal3
+     - y 241.11 to 1636.48
+     - y 241.92 to 786.24, and coef_index[5] at 1636.32
+   * - Observation input
      - obs_*, clk_obs
-   * - East, between the correlation profile memory and the aligned buffer
+     - South, Metal2
+     - x 1431.06 to 1502.80
+     - x 1431.36 to 1463.04
+   * - Register port
      - reg_*, clk_reg
-   * - North, between the factor banks and the keep-out
+     - East, Metal3
+     - y 85.70 to 1121.11
+     - y 86.52 to 532.56
+   * - Clocks, resets and test
      - clk_core, clk_tx, clk_test, rst_*_n, test_mode, scan_en, scan_in, scan_out
+     - North, Metal2
+     - x 1253.04 to 1843.21
+     - x 1253.76 to 1843.20
 
-Signal pins lie on Metal2 (north and south edges) and Metal3 (east and west edges).
-Drive the clock pins with a buffer no weaker than sg13g2_buf_8 and the other inputs with at least sg13g2_buf_4.
-Port budgets are in the interface document.
+coef_index[5] is always 0 and reg_wdata[31:16] are not read, so the placer put them apart from their buses (reg_wdata[31:16] at y 86.52 to 99.12).
+The allowed spans are derived from the macro edges with a 10 um clearance (pin groups of the floorplan stage).
 
-Power
------
+Power feed
+----------
 
-The block's supply pins VDD and VSS are its TopMetal1 straps, which run north to south, 2.2 um wide, with a VDD and a VSS strap every 75.6 um.
-TopMetal2 belongs to the chip: run the chip's TopMetal2 supply straps east to west across the block, and connect them to the block's straps where they cross.
-The block's IR analysis feeds the grid only at those crossings, with VDD and VSS straps of the chip each every 150 um.
-The static drop limit of 3% per rail applies to the block alone, so the chip's own drop from the pads to these crossings must be budgeted separately.
+The supply pins VDD and VSS are the block's TopMetal1 straps.
+They run north to south, 2.2 um wide, with a VDD and a VSS strap every 75.6 um.
+Straps under the keep-out stop at its southern edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres, x (um)
+     - Extent, y (um)
+     - Straps
+   * - VDD
+     - 61.48 + 75.6 k, k = 0 to 29, and 617.24, 715.28
+     - 11.1 to 1765.5, or to 1320.8 under the keep-out
+     - 32
+   * - VSS
+     - 23.68 + 75.6 k, k = 0 to 30
+     - 10.7 to 1765.9, or to 1320.8 under the keep-out
+     - 31
+
+The two extra VDD straps are short. The one at x 617.24 sits between the factor banks (y 1639.89 to 1765.48) and the one at x 715.28 between the capture buffers (y 11.12 to 234.99).
+
+Run your TopMetal2 supply straps east to west across the block and connect them with vias where they cross a TopMetal1 strap of the same net.
+The block's IR analysis assumed a VDD strap and a VSS strap of yours every 150 um, at the heights below, and took every crossing with a block strap as an ideal source.
+The crossing points are listed in signoff/power_sources.toml, which ``make power-sources`` writes from the final database.
+If your straps differ, regenerate that file with your pitch (``CHIP_STRAP_PITCH``) and rerun the IR analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 strap heights, y (um)
+     - Crossing points
+   * - VDD
+     - 37.5 + 150 k, k = 0 to 11
+     - 345
+   * - VSS
+     - 112.5 + 150 k, k = 0 to 11
+     - 354
+
+The static drop limit of 3% of the supply (36 mV at 1.2 V) applies to each rail inside the block, from the crossing points to the cells.
+The drop in your grid from the pads to the crossing points is not part of it and must be budgeted at chip level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Where
+   * - VDD
+     - 1.62 mV, 0.14%
+     - clkbuf_leaf_781_core_clk_regs at (1446.48, 204.63)
+   * - VSS
+     - 1.16 mV, 0.10%
+     - max_length37870 at (1794.48, 381.39)
 
 Clocks
 ------
 
-clk_core and clk_tx come from the same PLL with aligned rising edges, and paths between them are timed in both directions.
-Deliver them to the north-edge pins with equal delay from the PLL.
-clk_obs and clk_reg are asynchronous to clk_core, and the block synchronizes every signal that crosses.
+Every clock enters at one pin and passes a test clock mux in u_clocks before its tree.
+Drive each clock pin from a buffer no weaker than sg13g2_buf_8 and every other input from at least sg13g2_buf_4.
+Outputs were timed with a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Entry pin
+     - Relation
+   * - clk_core
+     - 8.333
+     - North, x 1259.52
+     - main clock
+   * - clk_tx
+     - 16.666
+     - North, x 1254.72
+     - from the same PLL as clk_core, rising edges aligned with every second clk_core edge
+   * - clk_obs
+     - 16.667
+     - South, x 1463.04
+     - asynchronous, forwarded with the observation data
+   * - clk_reg
+     - 25
+     - East, y 326.76
+     - asynchronous
+   * - clk_test
+     - 40
+     - North, x 1253.76
+     - scan shift only, replaces every functional clock in test mode
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Balance your tree against the block's insertion delay from each clock pin to its registers.
+The figures below are the mean of each register's early and late rise arrival, from the own clock checks (``make signoff-own``) on the final database with its extracted parasitics.
+The port budgets count from the mean register arrival that the sign-off command measures, given in the last column.
+The macros' clock pins are clocked up to 0.26 ns ahead of the registers on purpose and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - Corner
+     - Registers
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Sign-off mean (ns)
+   * - clk_core, func
+     - slow
+     - 11,623
+     - 2.187
+     - 1.955
+     - 2.484
+     - 2.242
+   * - clk_core, func
+     - typical
+     - 11,623
+     - 1.435
+     - 1.282
+     - 1.623
+     - 1.435
+   * - clk_core, func
+     - fast
+     - 11,623
+     - 1.008
+     - 0.902
+     - 1.130
+     - 0.982
+   * - clk_tx, func
+     - slow
+     - 144
+     - 1.944
+     - 1.781
+     - 2.009
+     - 1.989
+   * - clk_tx, func
+     - typical
+     - 144
+     - 1.300
+     - 1.183
+     - 1.355
+     - 1.300
+   * - clk_tx, func
+     - fast
+     - 144
+     - 0.937
+     - 0.846
+     - 0.986
+     - 0.913
+   * - clk_obs, func
+     - slow
+     - 97
+     - 0.982
+     - 0.964
+     - 1.012
+     - 1.004
+   * - clk_obs, func
+     - typical
+     - 97
+     - 0.638
+     - 0.625
+     - 0.661
+     - 0.638
+   * - clk_obs, func
+     - fast
+     - 97
+     - 0.434
+     - 0.424
+     - 0.452
+     - 0.424
+   * - clk_reg, func
+     - slow
+     - 100
+     - 0.703
+     - 0.692
+     - 0.711
+     - 0.712
+   * - clk_reg, func
+     - typical
+     - 100
+     - 0.452
+     - 0.444
+     - 0.458
+     - 0.452
+   * - clk_reg, func
+     - fast
+     - 100
+     - 0.304
+     - 0.297
+     - 0.310
+     - 0.300
+   * - clk_test, shift
+     - slow
+     - 11,964
+     - 2.350
+     - 2.120
+     - 2.648
+     - 2.402
+   * - clk_test, shift
+     - typical
+     - 11,964
+     - 1.531
+     - 1.367
+     - 1.721
+     - 1.531
+   * - clk_test, shift
+     - fast
+     - 11,964
+     - 1.070
+     - 0.944
+     - 1.193
+     - 1.047
+
+clk_core and clk_tx alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints define clk_core and clk_tx at their pins with aligned rising edges, and every path between the two clocks is timed in both directions with that alignment.
+Inside the block the two trees are matched at the crossing registers (mean gap 0.262 ns at slow, 0.142 ns typical, 0.079 ns fast, clk_core later).
+You must deliver a clk_tx rising edge to its pin at the same time as the corresponding clk_core edge to its pin.
+Any offset between the two pins is taken from the slack of the crossing paths, so it must stay inside the window below at every corner.
+
+The window is the smaller of the two slacks on each side, taken from the worst setup and hold slack of the crossing paths in each direction.
+They were read with find_timing_paths from clock to clock in one OpenROAD session a corner on the final database with its nominal SPEF.
+A clk_tx edge that comes late uses up the hold slack of the clk_core to clk_tx paths, and one that comes early uses up the hold slack of the clk_tx to clk_core paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_tx late by at most (ns)
+     - clk_tx early by at most (ns)
+     - clk_core to clk_tx, setup and hold (ns)
+     - clk_tx to clk_core, setup and hold (ns)
+   * - slow
+     - 1.090
+     - 0.409
+     - 1.837, 1.090
+     - 2.761, 0.409
+   * - typical
+     - 0.615
+     - 0.245
+     - 4.078, 0.615
+     - 4.713, 0.245
+   * - fast
+     - 0.338
+     - 0.141
+     - 5.390, 0.338
+     - 5.864, 0.141
+
+The fast corner sets the window, so keep the two pins within 0.14 ns with clk_tx early and 0.33 ns with clk_tx late.
+The limiting paths end at u_coef.coef_i[3] (clk_core to clk_tx) and u_capture.obs_done (clk_tx to clk_core).
+
+Port timing
+-----------
+
+Budgets are in ns.
+Except for the observation input, they count from the sign-off mean register arrival of the port's clock (see Insertion delay), not from the clock pin.
+For example, at the slow corner an actuator sample must reach its pin at most 7.0 ns after clk_tx reaches the block's registers, that is 8.99 ns after the clk_tx edge at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+   * - func
+     - act_*, coef_ready
+     - clk_tx
+     - 1.0, 7.0
+     -
+   * - func
+     - coef_index, coef_i, coef_q, coef_valid, coef_swap
+     - clk_tx
+     -
+     - 0.0, 7.5
+   * - func
+     - obs_*
+     - clk_obs at its pin
+     - 1.0, 8.3
+     -
+   * - func
+     - reg_*
+     - clk_reg
+     - 0.0, 13.7
+     - 0.0, 13.7
+   * - func
+     - test_mode, scan_en
+     - clk_core
+     - 0.0, 2.083
+     -
+   * - func
+     - scan_in[k], scan_out[k]
+     - the functional clock of chain k
+     - 0.0, a quarter of its period
+     - 0.0, a quarter of its period
+   * - shift
+     - every input but the clocks
+     - clk_test
+     - 0.0, 10.0
+     -
+   * - shift
+     - every output
+     - clk_test
+     -
+     - 0.0, 10.0
+
+The setup uncertainty is 0.25 ns on clk_core, 0.5 ns on clk_tx and clk_obs, 0.75 ns on clk_reg and 1.2 ns on clk_test, and the hold uncertainty is 0.05 ns on every clock.
+Cell and wire delays are derated by 0.95 early and 1.05 late.
+In func mode the reset pins have no input delay (see Resets).
+
+Resets
+------
+
+Each functional domain has its own active-low reset, and each can be asserted alone.
+After power-up, assert all four together.
+Hold each reset low for at least 200 ns with all clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - rst_core_n
+     - clk_core
+     - on the clock, through a two-stage synchronizer
+     - through the same synchronizer
+   * - rst_tx_n
+     - clk_tx
+     - on the clock, through a two-stage synchronizer
+     - through the same synchronizer
+   * - rst_obs_n
+     - clk_obs
+     - at once
+     - through a two-stage synchronizer
+   * - rst_reg_n
+     - clk_reg
+     - at once
+     - through a two-stage synchronizer
+
+You can drive the resets asynchronously, because each is synchronized in its domain.
+Inside the block, the path from each reset pin to its synchronizer is bounded to one period of its clock, and its hold check is dropped.
+The effect of each reset on the other domains is described in the interface specification (section Resets).
+
+Power
+-----
+
+The sign-off command measured 104.5 mW at the typical corner (1.2 V, 25 C) in func mode.
+The activity comes from the bench's workload test (test=workload), which runs one refit of the 448-row workload case and reads every window word, over 1.58 ms of simulated time with every clock at its sign-off period.
+The figure is an average over capture, alignment, solve and publish, so refits that follow each other more closely, or longer idle times, change it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - mW
+   * - Clock network
+     - 46.7
+   * - Registers
+     - 42.2
+   * - Combinational logic
+     - 13.1
+   * - SRAMs
+     - 2.4
+   * - Total (internal 79.5, switching 24.9, leakage 0.03)
+     - 104.5
+
+The activity was recorded without cell delays, so glitch power is left out, and no other corner was analysed.
+Take the figure as an estimate.
+
+Test mode and scan
+------------------
+
+With test_mode and scan_en high, every domain runs on clk_test, each reset comes straight from its pin, and the memories are disabled.
+Hold all reset pins high during shift.
+In func mode, hold test_mode and scan_en at 0.
+
+There are 16 scan chains, each inside one functional domain, so no lockup latches are needed.
+They contain 11,942 scan flops.
+The 22 flops of the reset and crossing synchronizers are plain flops and are left off the chains.
+The chains are stitched by location during placement, so their order changes with every layout, and the scan shift test of the final netlist writes each chain's order to its listing (``make test-scan``, build/scan/shift/chains.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Functional domain
+     - Flops
+   * - 0 to 11
+     - scan_in[0:11], scan_out[0:11]
+     - clk_core
+     - 894 each
+   * - 12
+     - scan_in[12], scan_out[12]
+     - clk_core
+     - 885
+   * - 13
+     - scan_in[13], scan_out[13]
+     - clk_tx
+     - 142
+   * - 14
+     - scan_in[14], scan_out[14]
+     - clk_obs
+     - 93
+   * - 15
+     - scan_in[15], scan_out[15]
+     - clk_reg
+     - 94
+
+Every chain shifts on clk_test.
+A shift of 2,702 cycles at 40 ns, with a pattern of 1,808 bits a chain, passed on every chain of the final netlist.
+The SRAMs are not on any chain, and their BIST ports are tied off inside the block, so the block gives you no test access to the memories.
+
+Timing exceptions
+-----------------
+
+Every exception of the two modes is listed below with the reason written beside it in the constraints.
+The counts were taken on the database of the third routed pass with ``flow/scripts/count_exceptions.tcl``, one OpenROAD session a mode at the slow corner, with case analysis applied and the path exceptions counted before they are applied.
+A path count is the number of timing endpoints that the exception's -from and -to objects reach, and a case analysis count is the number of cell input pins that the constant reaches.
+The endpoint counts of the path exceptions add up to 176, the sign-off command's figure of excepted endpoints.
+
+.. code-block:: text
+
+   make run-tcl SCRIPT=flow/scripts/count_exceptions.tcl COUNT_MODE=func NUM_CORES=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Command
+     - Matches
+     - Reason
+     - Count
+   * - func
+     - set_case_analysis 0
+     - test_mode
+     - every clock mux selects its functional clock
+     - 31 pins
+   * - func
+     - set_case_analysis 0
+     - scan_en
+     - every scan flop loads its data input
+     - 14,237 pins
+   * - func
+     - set_max_delay 8.333 -ignore_clock_latency
+     - from rst_core_n
+     - the pin is asynchronous and passes a two-stage synchronizer, so it is bounded to one period of its clock
+     - 4 endpoints
+   * - func
+     - set_max_delay 16.666 -ignore_clock_latency
+     - from rst_tx_n
+     - same
+     - 8 endpoints
+   * - func
+     - set_max_delay 16.667 -ignore_clock_latency
+     - from rst_obs_n
+     - same
+     - 4 endpoints
+   * - func
+     - set_max_delay 25.0 -ignore_clock_latency
+     - from rst_reg_n
+     - same
+     - 6 endpoints
+   * - func
+     - set_false_path -hold
+     - from the four reset pins
+     - same, and the hold check is dropped
+     - 22 endpoints
+   * - func
+     - set_max_delay 16.666 -ignore_clock_latency
+     - clk_tx to clk_obs
+     - the capture start level enters a two-stage synchronizer in clk_obs
+     - 1 endpoint
+   * - func
+     - set_false_path -hold
+     - clk_tx to clk_obs
+     - same
+     - 1 endpoint
+   * - func
+     - set_max_delay 8.333 -ignore_clock_latency
+     - clk_obs to clk_core
+     - the acknowledge, completion and reset status levels each enter a two-stage synchronizer in clk_core
+     - 3 endpoints
+   * - func
+     - set_false_path -hold
+     - clk_obs to clk_core
+     - same
+     - 3 endpoints
+   * - func
+     - set_max_delay 8.333 -ignore_clock_latency
+     - clk_reg to clk_core
+     - the request level is synchronized, and the address and write data are held until the acknowledge and read only after the synchronized request
+     - 28 endpoints
+   * - func
+     - set_false_path -hold
+     - clk_reg to clk_core
+     - same
+     - 28 endpoints
+   * - func
+     - set_max_delay 8.333 -ignore_clock_latency
+     - clk_core to clk_reg
+     - the acknowledge level and reset status are synchronized, and the read data is held from before the acknowledge and read only after the synchronized acknowledge
+     - 34 endpoints
+   * - func
+     - set_false_path -hold
+     - clk_core to clk_reg
+     - same
+     - 34 endpoints
+   * - shift
+     - set_case_analysis 1
+     - test_mode
+     - every clock mux selects clk_test and every reset comes from its pin
+     - 85 pins
+   * - shift
+     - set_case_analysis 1
+     - scan_en
+     - every scan flop loads its scan input
+     - 14,237 pins
+
+clk_core and clk_tx have no exception between them, and the capture buffers need none, because the macros have no arc from their write port to their read port and clk_core reads a buffer only after the synchronized completion.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database to build/views/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - Abstract LEF
+     - outline, signal pins, obstructions, and the TopMetal1 straps as VDD and VSS pins
+   * - Liberty, func mode
+     - one model each at the slow, typical and fast corners
+   * - Netlists
+     - the layout netlist, with and without supply connections
+   * - SPEF
+     - one file a corner
+   * - SDC
+     - one standalone file each for func and shift, with the reasons of its exceptions
+   * - GDS
+     - the final layout, merged with the kit's cell and memory layouts
+
+The views step reads the Liberty models back against the block's own port timing and writes the difference to build/views/readback.txt.
+
+.. figure pending: views read-back
+
+The flow extracts one set of parasitics with the kit's nominal rules, so the three SPEF files are copies of the same extraction.
+The sign-off command scales its capacitance by 1.12 at the slow corner and 0.88 at the fast corner, and you should do the same.
+
+Not run and estimated
+---------------------
+
+The block is not signed off.
+The sign-off command's verdict on this pass is SIGNOFF OPEN, with every check passed except the miss in the first row below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Status
+   * - Capacitance at u_align.u_profile.u_macro/A_DOUT[51]
+     - Open miss, 71.02 fF against its 64 fF limit at the slow corner in func and shift
+   * - Kit extra rule decks
+     - Not run on the final GDS. On the GDS before the final ECO round, extra0 to extra3 and extra5 were clean and extra4 (latch-up) did not finish
+   * - Density rules
+     - Not checked
+   * - Inside the SRAMs
+     - Black boxes in DRC and LVS, and the crossings inside the two-port capture buffers are not seen
+   * - Power
+     - An estimate, at the typical corner only and from the zero-delay activity of one workload
+   * - IR drop
+     - An estimate, static only, with ideal sources at the assumed crossing points and the typical power. Dynamic drop and electromigration were not analysed
+   * - Slow and fast parasitics
+     - An estimate, since the sign-off command scales the nominal extraction by 1.12 and 0.88, and the own clock checks and the alignment window use it unscaled
+   * - RTL against the layout netlist
+     - 531 of 37,735 compare points (the multipliers' partial products) rest on 20,000 random cycles, and both comparisons hold scan_en at 0
+   * - Scan
+     - Shift only, with no capture test, ATPG patterns or fault coverage
+   * - Clock slew
+     - Checked at the typical corner only, against 150 ps
+   * - Clock domain crossings in shift
+     - Not searched, because shift mode only shifts the chains
+   * - Views read-back
+     - See Views
