@@ -274,3 +274,6 @@ signoff: final check-power-sources
 	echo "make signoff: PASS"
 
 ci: test signoff-function flow-ci signoff-early
+
+# Hand-off views
+include flow/views.mk
