@@ -72,13 +72,13 @@ if {[catch {link_design nahanni_dpd_wrapper} message]} {
   fail "the wrapper does not link: $message"
 }
 
-# Constrain the wrapper with the block's clocks, exceptions, drivers, loads and port budgets
-# The block's derates are left out, because the model's arcs were timed with them already.
+# Constrain the wrapper with the block's clocks, exceptions, derates, drivers, loads and port budgets
+# The derates are kept, because write_timing_model leaves them out of the model's arcs.
 set lines {}
 foreach file_name [list $work/model_func.sdc $work/ports_func.sdc] {
   set channel [open $file_name]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(current_design|set_timing_derate|set_input_delay|set_output_delay) } $line]} continue
+    if {[regexp {^(current_design|set_input_delay|set_output_delay) } $line]} continue
     lappend lines $line
   }
   close $channel
