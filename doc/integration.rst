@@ -116,7 +116,7 @@ Model accuracy
 
 The read-back places the block in a one-instance wrapper with the abstract and a model, times it with the block's clocks, exceptions, derates, drivers, loads and budgets, and compares each port's worst slack with the flat block's at the same corner.
 It fails if a model cannot be read, a port is missing or a port is timed on one side only.
-The figures below are the largest differences in a port group, from ``make views`` on the final database of the third routed pass (runs/2026-12-24-third-routed.rst).
+The figures below are the largest differences in a port group, from ``make views`` on the final database of "Third routed pass and sign-off of commit 952aeb3".
 
 .. list-table::
    :header-rows: 1

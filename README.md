@@ -85,7 +85,7 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 | `make test-checks` | each own layout check on good and bad cases in tests/cases/clock_checks |
 | `make test-scan`, `make test-scan-negative` | the scan shift test on the final netlist, and its run on a netlist with six broken chains |
 | `make image`, `make image-routed` | the placed and routed pictures in runs/ |
-| `make views` | the block's hand-off views in build/views from the final database: GDS, abstract LEF, netlists, SPEF, an SDC for each mode and func-mode Liberty models at slow, typical and fast, each read back and checked (doc/integration.rst) |
+| `make views` | the block's hand-off views in build/views from the final database: GDS, abstract LEF, netlists, SPEF, an SDC for each mode and func-mode Liberty models at slow, typical and fast, with the abstract, constraints and models read back and checked (Integration notes, section Views) |
 | `make views-test` | each views check on broken inputs, after `make views` |
 | `make test` | the model checks, the unit benches and the reset check |
 | `make run-tcl SCRIPT=...` | a Tcl script in OpenROAD with the flow's settings |
