@@ -45,6 +45,24 @@ write_db $out_dir/good.odb
 source $::env(RC_TCL)
 estimate_parasitics -placement -spef_file $out_dir/good.spef
 
+# Delay one crossing register's clock
+# tx_0 captures from core_0 and is one of three clk_tx registers on a crossing, so a delay cell in front of its clock pin puts that pair over the match limit while the clk_tx mean moves by a third as much.
+source $::env(PROJECT_ROOT)/flow/scripts/clock_tools.tcl
+set tx_clock_pin [[$block findInst tx_0] findITerm CLK]
+delay_pin $tx_clock_pin 1 sg13g2_dlygate4sd3_1
+write_db $out_dir/late_crossing.odb
+
+# Take the delay cells out again
+$tx_clock_pin disconnect
+$tx_clock_pin connect [$block findNet tx_leaf_clk]
+foreach inst [$block getInsts] {
+  if {[string match clkdelay_* [$inst getName]]} {
+    set delay_net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $delay_net
+  }
+}
+
 # Drop the keep-out
 odb::dbBlockage_destroy $keepout
 write_db $out_dir/no_keepout.odb
