@@ -11,8 +11,8 @@ import odb
 # repair_timing names every buffer it adds for hold hold<N>
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_LIMIT = float(os.environ.get("HOLD_AREA_LIMIT") or 8.0)
-
-sys.setrecursionlimit(100000)
+MODES = {"func": "Functional mode", "shift": "Scan shift mode"}
+NO_PATH = "no hold path"
 
 
 def read_block(path):
@@ -29,123 +29,48 @@ def area(master, scale):
     return master.getWidth() * master.getHeight() / scale
 
 
-def clock_pin(inst, data_pin=None):
-    master = inst.getMaster()
-    if master.isBlock():
-        # A memory port's clock shares its prefix (A_DIN with A_CLK, A_BIST_DIN with A_BIST_CLK)
-        if data_pin is None:
-            return None
-        parts = data_pin.split("_")
-        for length in range(len(parts) - 1, 0, -1):
-            pin = inst.findITerm("_".join(parts[:length]) + "_CLK")
-            if pin is not None:
-                return pin
-        return None
-    for name in ("CLK", "GATE", "GATE_N"):
-        pin = inst.findITerm(name)
-        if pin is not None:
-            return pin
-    return None
+def read_paths(path, mode):
+    # The session writes a header, one line a buffer and a closing count, and renames the file into place only when it is complete
+    if not os.path.isfile(path):
+        raise RuntimeError(f"no {mode} hold path list at {path}, so the {mode} session did not finish it")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if len(lines) < 2 or not lines[0].startswith(f"# {mode} "):
+        raise RuntimeError(f"{path} has no {mode} header and closing count")
+    paths = {}
+    for number, line in enumerate(lines[1:-1], start=2):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise RuntimeError(f"{path} line {number} is not understood: {line!r}")
+        name, launch, capture, slack = fields
+        if name in paths:
+            raise RuntimeError(f"{path} lists {name} twice")
+        paths[name] = (NO_PATH, "") if slack == "none" else (launch, capture)
+    if lines[-1] != f"end {len(paths)}":
+        raise RuntimeError(f"{path} ends with {lines[-1]!r} instead of the count of {len(paths)} buffers")
+    return lines[0][2:], paths
 
 
-def sequential(inst):
-    master = inst.getMaster()
-    return master.isBlock() or any(master.findMTerm(name) is not None for name in ("CLK", "GATE", "GATE_N"))
-
-
-def clock_root(iterm, cache):
-    # Follow the clock back to its port, through buffers, gates and the functional side of each mux
-    net = iterm.getNet() if iterm is not None else None
-    visited = []
-    root = None
-    while net is not None:
-        if net.getName() in cache:
-            root = cache[net.getName()]
-            break
-        visited.append(net.getName())
-        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-        if ports:
-            root = ports[0].getName()
-            break
-        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-        if not drivers:
-            break
-        inst = drivers[0].getInst()
-        master = inst.getMaster().getName()
-        follow = "CLK" if "gcp" in master else "A0" if "mux2" in master else "A"
-        pin = inst.findITerm(follow)
-        net = pin.getNet() if pin is not None else None
-    for name in visited:
-        cache[name] = root
-    return root
-
-
-class Tracer:
-    def __init__(self):
-        self.roots = {}
-        self.launch_memo = {}
-        self.capture_memo = {}
-
-    def clock_of(self, inst, data_pin=None):
-        root = clock_root(clock_pin(inst, data_pin), self.roots)
-        return root if root is not None else f"unclocked {inst.getName()}"
-
-    def launch(self, net):
-        # Clocks of the registers and ports that drive a net, through buffers and logic
-        name = net.getName()
-        if name in self.launch_memo:
-            return self.launch_memo[name]
-        self.launch_memo[name] = set()
-        found = set()
-        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
-            found.add("input port")
-        for iterm in net.getITerms():
-            if not iterm.isOutputSignal():
-                continue
-            inst = iterm.getInst()
-            if sequential(inst):
-                found.add(self.clock_of(inst, iterm.getMTerm().getName()))
-                continue
-            inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None]
-            if not inputs:
-                found.add("constant")
-            for term in inputs:
-                found |= self.launch(term.getNet())
-        self.launch_memo[name] = found
-        return found
-
-    def capture(self, net):
-        # Clocks of the registers and ports that a net reaches, through buffers and logic
-        name = net.getName()
-        if name in self.capture_memo:
-            return self.capture_memo[name]
-        self.capture_memo[name] = set()
-        found = set()
-        if any(bterm.getIoType() == "OUTPUT" for bterm in net.getBTerms()):
-            found.add("output port")
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            if sequential(inst):
-                found.add(self.clock_of(inst, iterm.getMTerm().getName()))
-                continue
-            for term in inst.getITerms():
-                if term.isOutputSignal() and term.getNet() is not None:
-                    found |= self.capture(term.getNet())
-        self.capture_memo[name] = found
-        return found
-
-
-def label(clocks):
-    return "+".join(sorted(clocks)) if clocks else "none"
+def table(rows, header):
+    widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True, help="routed database")
+    parser.add_argument("--func-paths", required=True, help="hold paths written by the func session")
+    parser.add_argument("--shift-paths", required=True, help="hold paths written by the shift session")
+    parser.add_argument("--report", required=True, help="hand-off report to write")
     arguments = parser.parse_args()
     failures = []
+    if os.path.exists(arguments.report):
+        os.remove(arguments.report)
 
     try:
         block = read_block(arguments.db)
@@ -155,7 +80,7 @@ def main():
         # Sum the standard cells and the hold buffers
         cell_area = 0.0
         fillers = 0
-        hold_buffers = []
+        hold_buffers = {}
         others = []
         for inst in block.getInsts():
             master = inst.getMaster()
@@ -166,40 +91,77 @@ def main():
                 continue
             cell_area += area(master, scale)
             if HOLD_NAME.match(inst.getName()):
-                hold_buffers.append(inst)
+                hold_buffers[inst.getName()] = area(master, scale)
             elif inst.getName().startswith("hold"):
                 others.append(inst.getName())
         if cell_area <= 0.0:
             raise RuntimeError("the database holds no standard cells")
+        hold_area = sum(hold_buffers.values())
+        share = 100.0 * hold_area / cell_area
         print(f"hold_buffers: {cell_area:.0f} um2 of standard cells, {fillers} filler cells left out")
         if others:
             print(f"hold_buffers: {len(others)} other instances named hold* are not counted, first {others[:5]}")
 
-        # Trace each buffer to its launching and capturing clocks
-        tracer = Tracer()
-        pairs = defaultdict(lambda: [0, 0.0])
-        hold_area = 0.0
-        for inst in hold_buffers:
-            size = area(inst.getMaster(), scale)
-            hold_area += size
-            inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None]
-            outputs = [term for term in inst.getITerms() if term.isOutputSignal() and term.getNet() is not None]
-            launch = set().union(*(tracer.launch(term.getNet()) for term in inputs)) if inputs else set()
-            capture = set().union(*(tracer.capture(term.getNet()) for term in outputs)) if outputs else set()
-            key = f"{label(launch)} -> {label(capture)}"
-            pairs[key][0] += 1
-            pairs[key][1] += size
-            if not launch or not capture:
-                failures.append(f"{inst.getName()} has no register on one side ({key})")
-
-        # Print the table by launch and capture
-        print(f"hold_buffers: {'launch -> capture':<40} {'buffers':>8} {'um2':>10} {'% of cells':>10}")
-        for key, (count, size) in sorted(pairs.items(), key=lambda item: -item[1][1]):
-            print(f"hold_buffers: {key:<40} {count:>8} {size:>10.1f} {100.0 * size / cell_area:>10.3f}")
-        share = 100.0 * hold_area / cell_area
-        print(f"hold_buffers: {'total':<40} {len(hold_buffers):>8} {hold_area:>10.1f} {share:>10.3f}")
+        # Group the buffers by the clocks of their worst hold path in each mode
+        sources = {}
+        groups = {}
+        timed = set()
+        for mode, path in (("func", arguments.func_paths), ("shift", arguments.shift_paths)):
+            sources[mode], paths = read_paths(path, mode)
+            missing = sorted(set(hold_buffers) - set(paths))
+            unknown = sorted(set(paths) - set(hold_buffers))
+            if missing:
+                failures.append(f"{len(missing)} hold buffers have no {mode} entry, first {missing[:5]}")
+            if unknown:
+                failures.append(f"{len(unknown)} {mode} entries name no hold buffer of the database, first {unknown[:5]}")
+            groups[mode] = defaultdict(lambda: [0, 0.0])
+            for name, size in hold_buffers.items():
+                if name not in paths:
+                    continue
+                key = paths[name]
+                groups[mode][key][0] += 1
+                groups[mode][key][1] += size
+                if key[0] != NO_PATH:
+                    timed.add(name)
+        untimed = sorted(set(hold_buffers) - timed)
+        if untimed:
+            failures.append(f"{len(untimed)} hold buffers lie on no timed hold path in either mode, first {untimed[:5]}")
         if share > HOLD_LIMIT:
             failures.append(f"hold buffers take {share:.2f}% of standard-cell area, over {HOLD_LIMIT:g}%")
+
+        # Print the tables to the log
+        for mode in MODES:
+            for (launch, capture), (count, size) in sorted(groups[mode].items(), key=lambda item: (-item[1][1], item[0])):
+                pair = f"{launch} -> {capture}" if capture else launch
+                print(f"hold_buffers {mode}: {pair:<36} {count:>6} {size:>10.1f} um2 {100.0 * size / cell_area:>7.3f}%")
+        print(f"hold_buffers: total {len(hold_buffers)} buffers, {hold_area:.1f} um2, {share:.3f}% of standard-cell area")
+
+        # Write the hand-off report
+        verdict = "within" if share <= HOLD_LIMIT else "over"
+        lines = [
+            ".. Generated by flow/checks/hold_buffers.py in make signoff-own. Do not edit.",
+            "",
+            "Hold buffers",
+            "============",
+            "",
+            f"The hold buffers are the cells that repair_timing named hold<N> in ``{arguments.db}``.",
+            f"There are {len(hold_buffers):,} of them, with {hold_area:,.1f} um2, which is {share:.3f}% of the "
+            f"{cell_area:,.0f} um2 of standard cells (fillers left out) and {verdict} the budget of {HOLD_LIMIT:g}%.",
+            "Each buffer is counted under the startpoint and endpoint clocks of the worst hold path through its output in each mode.",
+            "A clock marked (port) is the clock of an input or output delay, and a buffer that no timed hold path passes in a mode is counted on a row of its own.",
+        ]
+        for mode, title in MODES.items():
+            rows = []
+            for (launch, capture), (count, size) in sorted(groups[mode].items(), key=lambda item: (-item[1][1], item[0])):
+                rows.append([launch, capture, f"{count:,}", f"{size:,.1f}", f"{100.0 * size / cell_area:.3f}%"])
+            rows.append(["Total", "", f"{len(hold_buffers):,}", f"{hold_area:,.1f}", f"{share:.3f}%"])
+            lines += ["", title, "-" * len(title), "", f"Hold paths of the {sources[mode]}.", ""]
+            lines += table(rows, ["Launch", "Capture", "Buffers", "Area (um2)", "Share"])
+        if failures:
+            lines += ["", "The check failed:", ""] + [f"- {failure}" for failure in failures]
+        with open(arguments.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"hold_buffers: report written to {arguments.report}")
     except Exception as error:
         failures.append(f"check could not run: {error}")
 

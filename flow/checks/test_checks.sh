@@ -61,7 +61,8 @@ run_case insertion_limit FAIL clock_tree CHECK_DB=$good CHECK_SPEF= CHECK_CORNER
 run_case cut_clock FAIL "clock_tree clock_match clock_slew" CHECK_DB=$out/cases/cut.odb CHECK_SPEF= CHECK_CORNERS=slow
 run_case match_limit FAIL clock_match CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=typ CLOCK_MATCH_LIMIT=0.05
 run_case late_crossing FAIL clock_match CHECK_DB=$out/cases/late_crossing.odb CHECK_SPEF= CHECK_CORNERS=slow
-run_case hold_limit FAIL hold_buffers CHECK_DB=$good HOLD_AREA_LIMIT=1
+run_case hold_limit FAIL hold_buffers CHECK_DB=$good CHECK_SPEF= HOLD_AREA_LIMIT=1
+run_case hold_no_session FAIL hold_buffers CHECK_DB=$good CHECK_SPEF=$out/cases/none.spef
 run_case no_keepout FAIL utilization CHECK_DB=$out/cases/no_keepout.odb
 run_case utilization_limit FAIL utilization CHECK_DB=$good UTILIZATION_LIMIT=20
 run_case slew_over_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_CLOCK_TRANSITION=0.02
