@@ -171,9 +171,9 @@ Layout checks of the project
      - 2.7 ns
    * - Clock skew between registers, each clock, both modes, every corner
      - 0.6 ns
-   * - clk_core and clk_tx insertion at the registers that cross between them, mean gap, every corner
+   * - clk_core and clk_tx clock arrival at the launching and the capturing register of every path between them, both directions, every corner
      - 0.5 ns
-   * - Hold buffers as a share of standard-cell area, in total and by launching and capturing clock
+   * - Hold buffers as a share of standard-cell area, reported by the launching and capturing clock of each buffer's worst hold path in func and shift
      - 8%
    * - Utilization as the floorplan defines it
      - 70% at most, 52% at the floorplan

@@ -29,8 +29,8 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 | Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.193 slow, +0.107 typical, +0.034 fast; shift +0.306, +0.176, +0.094 | same |
 | Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.484 ns, clk_tx 2.009, clk_obs 1.012, clk_reg 0.711 (func, slow); clk_test 2.648 in shift at slow | same, make signoff-own |
 | Clock skew within a domain | at most 0.6 ns | clk_core 0.529 ns, clk_tx 0.228, clk_test 0.529 in shift (slow, the worst corner) | same |
-| clk_core/clk_tx insertion match at crossing flops | within 0.5 ns | mean gap 0.262 ns slow, 0.142 typical, 0.079 fast | same |
-| Hold buffers | at most 8% of cell area | 1.505% (1,598 cells) | same |
+| clk_core/clk_tx clock match on every path between them | within 0.5 ns | worst of 1,176 register pairs 0.356 ns slow, 0.220 typical, 0.148 fast (u_capture.capture_triggered to u_control.run_delta[1]) | make signoff-own on the same database |
+| Hold buffers | at most 8% of cell area | 1.505% (1,598 cells), of which 1.203% (1,277 cells) on hold paths from clk_core to clk_core in func | same; grouping from make signoff-own on the same database |
 | Utilization | at most 70%; 52% at the floorplan | 60.47% routed; 52.04% at the floorplan | same |
 | Static IR drop | at most 3% a rail | 0.10% and 0.14% on the two rails, fed at 699 points | sign-off ir, same run |
 | Power | | 104.5 mW at the typical corner with the workload's activity | sign-off power, same run |
@@ -97,7 +97,7 @@ A full build to GDS takes about two and a half hours on eight threads, most of i
 `make signoff` rebuilds the block from the checkout to GDS and then runs, in order:
 
 1. `signoff run signoff/nahanni_dpd.toml` in full: modes func and shift at the slow, typical and fast corners, the six macros, the listed crossings, clk_core and clk_tx as related clocks, the power workload and the IR feed points of signoff/power_sources.toml. The drc check runs the kit's main and wells decks but not its extra rule decks, as a release of a design of over 10,000 cells does, because those run flat on one thread each and took 7,914 s on this die (the layout of commit 6cd9c3c). `make signoff-extra-rules` runs them on their own.
-2. `make signoff-own`: what the command does not measure, from the final database with its extracted parasitics, one corner for each OpenROAD session: clock insertion at the latest register (2.7 ns) and skew (0.6 ns) for each clock in both modes at every corner, the clk_core/clk_tx insertion match at the crossing flops (0.5 ns), hold buffers as a share of standard-cell area by launching and capturing clock (8%), and utilization as the plan defines it. The clock-pin slew check judges only a clock transition limit set by the constraints, and they set none, so it has nothing to judge. Each check fails on a bad case in `make test-checks`.
+2. `make signoff-own`: what the command does not measure, from the final database with its extracted parasitics, one corner for each OpenROAD session: clock insertion at the latest register (2.7 ns) and skew (0.6 ns) for each clock in both modes at every corner, the clk_core/clk_tx clock match (0.5 ns), hold buffers as a share of standard-cell area (8%), and utilization as the plan defines it. The clock match is judged on every path between the two clocks in both directions, in func mode at every corner, as the gap between the clock arrivals at the launching and the capturing register. The hold buffer check also writes the hand-off report build/flow/checks/hold_buffers.rst, which groups the buffers by the launching and capturing clock of the worst hold path through each of them, in func and in shift at the fast corner. The clock-pin slew check judges only a clock transition limit set by the constraints, and they set none, so it has nothing to judge. Each check fails on a bad case in `make test-checks`, and the run takes 7 to 8 minutes on four threads.
 3. `make test-scan`: a pattern shifted through all 16 chains of the final netlist (item DR5 of the design review).
 4. `make test-reset`: a four-state Icarus simulation of the RTL in which no control output may be unknown after reset.
 
