@@ -694,6 +694,8 @@ The figures below are the largest differences in a port group, from ``make views
      - +0.027 to +0.089
      - +0.312 to +0.968
 
+``make views`` on the database of "Clean build and sign-off of commit 4bcd6bb" gave the same picture: every port other than the resets lies within -0.020 to +0.175 ns at slow, -0.007 to +0.112 ns at typical and 0.000 to +0.085 ns at fast, and the resets reach +2.054, +1.350 and +0.955 ns (build/views/readback.txt).
+
 The clock-to-output arcs take the derates at the chip and match the block within 28 ps.
 The setup and hold arcs of the inputs are constraints, which a derate does not scale, so every input reads more slack through the model than in the block, for setup and for hold.
 Keep at least 0.2 ns of margin at the model's inputs at the slow corner, or confirm a tight input on the flat netlist.
@@ -709,7 +711,7 @@ Not run and estimated
 ---------------------
 
 The block is not signed off.
-The sign-off command's verdict on this pass is SIGNOFF OPEN, with every check passed except the miss in the first row below.
+The sign-off command's verdict on the third routed pass was SIGNOFF OPEN, with the capacitance miss in the first row below, and on the clean build of commit 4bcd6bb it is SIGNOFF FAIL, with the misses listed in that run's record (Clean build and sign-off of commit 4bcd6bb): func setup -0.412 ns at slow, slew at two factor bank inputs, and clk_test insertion 2.797 ns in shift.
 
 .. list-table::
    :header-rows: 1
@@ -717,11 +719,11 @@ The sign-off command's verdict on this pass is SIGNOFF OPEN, with every check pa
    * - Item
      - Status
    * - Capacitance at u_align.u_profile.u_macro/A_DOUT[51]
-     - Open miss, 71.02 fF against its 64 fF limit at the slow corner in func and shift
+     - Miss on the third pass, 71.02 fF against its 64 fF limit; closed on the clean build, where every memory output is buffered at its pin
    * - Kit extra rule decks
-     - Not run on the final GDS. On the GDS before the final ECO round, extra0 to extra3 and extra5 were clean and extra4 (latch-up) did not finish
+     - Clean on the final GDS of the third pass; on the clean build extra0 and extra4 had not finished (run record Extra rule decks on the final GDS)
    * - Density rules
-     - Not checked
+     - Not checked, because the block carries no metal fill and fill is placed at chip level
    * - Inside the SRAMs
      - Black boxes in DRC and LVS, and the crossings inside the two-port capture buffers are not seen
    * - Power

@@ -17,6 +17,60 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-25-clean-build
+     - commit 4bcd6bb, clean build by make signoff
+     - GDS and sign-off (SIGNOFF FAIL: slack, electrical)
+     - -0.412 / +23.12 at sign-off
+     - -0.593
+     - +0.050 (fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,735,506 routed
+   * - 2026-12-25-memory-outputs
+     - commit f21a268 in the clean build
+     - GDS and sign-off
+     - see 2026-12-25-clean-build
+     -
+     -
+     -
+     - capacitance: no pin over (was 1)
+     -
+   * - 2026-12-25-test-clock-margin
+     - commit f21a268 in the clean build
+     - GDS and own checks
+     - see 2026-12-25-clean-build
+     -
+     -
+     -
+     - clk_test 2.778 ns at the tree stage, 2.797 ns routed (miss)
+     -
+   * - 2026-12-25-crossing-paths
+     - commit b80d1b2 on both databases
+     - own checks
+     -
+     -
+     -
+     -
+     - see record
+     -
+   * - 2026-12-25-extra-rule-decks
+     - final GDS of 952aeb3 and of the clean build
+     - drc with the extra rules
+     -
+     -
+     -
+     -
+     - third pass: every deck clean; clean build: extra0 and extra4 unfinished
+     -
+   * - 2026-12-25-accuracy-budget
+     - model of commit f10c769
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
    * - 2026-12-24-third-routed
      - commit 952aeb3 with the flow of e89d230
      - GDS and sign-off
