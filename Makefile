@@ -265,7 +265,7 @@ signoff-extra-rules: final
 
 # Full sign-off: the command in both modes at every corner, then the own checks of what it does not measure
 SIGNOFF_OUT := build/signoff/nahanni_dpd
-signoff: final check-power-sources views
+signoff: final check-power-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

@@ -7,6 +7,9 @@ export ECO_SETUP_SLACK_MARGIN = 0.1
 export ECO_FINAL_SETUP_SLACK_MARGIN = 0.4
 export ECO_HOLD_SLACK_MARGIN = 0.1
 
+# Buffers of the weakest size are resized above this load, in pF
+export ECO_WEAK_BUFFER_LOAD = 0.06
+
 # Clock pins more than the target ahead of their domain's latest register get a delay buffer, 0.05 ns inside the 0.6 ns skew limit
 export ECO_SKEW_TARGET_NS = 0.55
 export ECO_CLOCK_DELAY_LIMIT = 100

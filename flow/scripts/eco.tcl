@@ -64,6 +64,39 @@ global_route -start_incremental
 if {$mode eq "func" && !$final_round} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 }
+
+# Keep the test clock port unbuffered
+# clk_test is no clock in func, so buffer_ports gave it a buf_4, which then drove the port's wire of about 870 um to the core mux and the test trunk. That put clk_test's latest register 0.35 ns behind clk_core's in shift, at 2.797 ns against the 2.7 ns limit (clean build of commit 4bcd6bb).
+set test_port_net [[$block findBTerm clk_test] getNet]
+foreach port_load [$test_port_net getITerms] {
+  set buffer [$port_load getInst]
+  if {![string match input* [$buffer getName]]} continue
+  set buffered_net [[$buffer findITerm X] getNet]
+  foreach load [$buffered_net getITerms] {
+    if {[$load getInst] eq $buffer} continue
+    $load disconnect
+    $load connect $test_port_net
+  }
+  puts "ECO $mode: port buffer [$buffer getName] taken off clk_test"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffered_net
+}
+
+# Resize weak buffers on heavy loads
+# Earlier repairs leave sg13g2_buf_1 cells driving 120 to 180 fF with 0.8 to 1.1 ns slews, which sign-off's 12% more capacitance slows most. A chain of them read -0.412 ns at the slow corner into a rotation operand where this session read +0.425 ns, and one drove u_solver.u_bank0.u_macro/A_DIN[34] to 0.645 ns against its 0.595 ns limit (clean build of commit 4bcd6bb). Every buf_1 over the set load becomes a buf_4, and no later repair uses buf_1.
+set scene [sta::find_scene slow]
+set weak_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+  set output [sta::find_pin "[$inst getName]/X"]
+  if {[[$output net] capacitance $scene max] > $::env(ECO_WEAK_BUFFER_LOAD) * 1e-12} {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr weak_buffers
+  }
+}
+puts "ECO $mode: $weak_buffers sg13g2_buf_1 cells over $::env(ECO_WEAK_BUFFER_LOAD) pF resized to sg13g2_buf_4"
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+
 repair_design -slew_margin 15 -cap_margin 15
 
 # Delay registers clocked far ahead of their domain
@@ -148,6 +181,9 @@ if {$mode eq "func"} {
 # In the rounds before, delay cells that hold repair put in front of memory inputs drove them over their slew limit (u_solver.u_bank0.u_macro/A_DIN[34], 0.602 ns against 0.595 ns at sign-off, routed run of commit 952aeb3), and the shift round's fanout buffers cost func setup that it does not see.
 if {$final_round} {
   repair_design -slew_margin 15 -cap_margin 15
+
+  # Repair setup once more after the last buffers
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 detailed_placement
 foreach inst [$block getInsts] {
