@@ -110,5 +110,4 @@ Next
 ----
 
 Commit a1de00e on branch eco-fix takes the port buffer off clk_test in the func round, resizes every sg13g2_buf_1 that drives more than 0.06 pF to sg13g2_buf_4 and keeps later repairs off buf_1, and repairs setup once more after the final round's last repair_design.
-It reruns the three ECO rounds on this build's routed database.
-The misses stand in signoff/pending until a run with that change signs off.
+Rerun on this build's routed database, it cleared all three misses in the checks that were run (ECO rerun with unbuffered test clock port and resized weak buffers).

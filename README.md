@@ -13,13 +13,16 @@ The picture shows the routed block of the clean build of commit 4bcd6bb: placed 
 
 The design is not signed off.
 `make signoff` ran from a fresh clone of commit 4bcd6bb with an empty build folder and rebuilt the frozen RTL of commit 952aeb3 to GDS, all three ECO rounds included, in 13,588 s on eight threads (runs/2026-12-25-clean-build.rst).
-The stage keys of the current commit are those of that build, so `make` finds all of its stages up to date.
+The stage keys of the current commit equal that build's up to global and detailed routing; the ECO stage and those after it changed.
 The sign-off command's verdict is SIGNOFF FAIL: 27 checks passed, and slack and electrical failed.
 Func setup at the slow corner is -0.412 ns on a path through a chain of sg13g2_buf_1 fanout buffers, and two factor bank data inputs, u_solver.u_bank0.u_macro/A_DIN[34] and A_DIN[35], see 0.645 and 0.605 ns of slew against their 0.595 ns limit.
 Of the own checks, clock_tree fails: clk_test's latest register in shift arrives at 2.797 ns against 2.7 ns, because the func ECO round buffers the clk_test port.
 The other own checks, the scan shift test and the reset check pass.
 The memory-output capacitance miss of the third routed pass is gone: every memory output is buffered at its pin during placement (runs/2026-12-25-memory-outputs.rst).
-A change to the ECO that answers all three misses (commit a1de00e on branch eco-fix) was being rerun on the clean build's routed database at hand-off and is not part of this commit.
+The current commit changes the ECO to answer all three misses (commit a1de00e): the func round takes the port buffer off clk_test, every round resizes sg13g2_buf_1 cells on more than 0.06 pF and keeps its repairs off buf_1, and the final round repairs setup after its last buffers.
+Make reran the ECO and final stages on the clean build's routed database with it (runs/2026-12-25-eco-rerun.rst).
+On that database the sign-off command's slack and electrical checks pass (func setup +0.189 ns at slow, func hold +0.035 ns at fast, no pin over a limit), and every own check passes (clk_test's latest register 2.461 ns in shift, clk_core's 2.440 ns).
+The other sign-off checks, the scan shift test and the reset check were not run on it, so it is not signed off either, and the targets table below still gives the clean build.
 The fixed-point accuracy miss is traced to one stage of the rotation units, and the RTL change that removes it is prepared on branch accuracy-rtl but has not been through the flow (runs/2026-12-25-accuracy-budget.rst).
 Open misses are listed in `signoff/pending`.
 
