@@ -721,7 +721,7 @@ The sign-off command's verdict on the third routed pass was SIGNOFF OPEN, with t
    * - Capacitance at u_align.u_profile.u_macro/A_DOUT[51]
      - Miss on the third pass, 71.02 fF against its 64 fF limit; closed on the clean build, where every memory output is buffered at its pin
    * - Kit extra rule decks
-     - Clean on the final GDS of the third pass; on the clean build extra0 and extra4 had not finished (run record Extra rule decks on the final GDS)
+     - Clean on the final GDS of the third pass and of the clean build (run record Extra rule decks on the final GDS); not run after the ECO rerun
    * - Density rules
      - Not checked, because the block carries no metal fill and fill is placed at chip level
    * - Inside the SRAMs

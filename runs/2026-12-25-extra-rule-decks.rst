@@ -45,8 +45,16 @@ Every deck is clean on that layout, including the two NW.b1 markers of the layou
 Clean build of commit 4bcd6bb
 -----------------------------
 
-``make signoff-extra-rules`` (SIGNOFF_JOBS = 4) started on the final GDS of the clean build at 05:36 on the run's machine clock.
-At hand-off the main, wells, extra1, extra2, extra3 and extra5 decks had finished with no marker, and extra0 and extra4 were still running after 1 h 20 min, so the clean build's drc with the extra rules is not complete.
+``make signoff-extra-rules`` (SIGNOFF_JOBS = 4) on the final GDS of the clean build, with other runs sharing the machine:
+
+::
+
+   PASS  drc          3 of 3 items passed, 11219 s
+           note: density was not checked
+
+Every deck found nothing.
+extra0 finished 2 h 37 min and extra4 3 h 7 min after the start, the other decks within 1 h 20 min.
+The ECO rerun of commit a1de00e changed the layout after this run, and the extra rule decks were not run on its GDS.
 
 Density
 -------

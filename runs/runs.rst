@@ -69,7 +69,7 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      -
      -
      -
-     - third pass: every deck clean; clean build: extra0 and extra4 unfinished
+     - every deck clean on both
      -
    * - 2026-12-25-accuracy-budget
      - model of commit f10c769

@@ -44,7 +44,7 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 | Static IR drop | at most 3% a rail | 0.135% at most, fed at 699 points | sign-off ir, same run |
 | Power | | 104.5 mW at the typical corner with the workload's activity | sign-off power, same run |
 | Electrical (slew, capacitance, fanout) | the Liberty limits | slew: u_solver.u_bank0.u_macro/A_DIN[34] 0.645 ns and A_DIN[35] 0.605 ns against 0.595 ns at slow (miss); capacitance and fanout: none over | sign-off electrical, same run |
-| Design rules | kit decks clean, no waiver | main and wells decks clean; with the extra rule decks, clean on the third pass's final GDS; on this build extra0 and extra4 had not finished at hand-off (runs/2026-12-25-extra-rule-decks.rst); density not checked (below) | sign-off drc, same run |
+| Design rules | kit decks clean, no waiver | main and wells decks clean; with the extra rule decks, clean on the third pass's and this build's final GDS (11,219 s, runs/2026-12-25-extra-rule-decks.rst); density not checked (below) | sign-off drc, same run |
 | LVS, routing opens and shorts, antennas | clean | passed; router 0 violations | sign-off lvs, routing and antenna, same run |
 | RTL against the layout netlist | equal | passed: 37,735 points, 531 of them on 20,000 random cycles | sign-off rtl, same run |
 | Scan chains | none over 1,000 flops; shift through every chain | 16 chains, the 13 on clk_core at most 894 flops; shift test passed on the final netlist | make test-scan, same run |
