@@ -84,9 +84,16 @@ The only electrical item that failed is the stale capacitance row of the branch'
 clk_test now arrives 0.02 ns after clk_core at its latest register, so its margin to the 2.7 ns limit is the core tree's, 0.24 ns.
 Func hold at the fast corner fell to +0.035 ns, thin but met.
 
-Not run
--------
+Full sign-off
+-------------
 
-The rest of the sign-off command (drc, LVS, antennas, power, IR, rtl, gatesim, coverage, mutants and the others) was not run on this database, nor the scan shift test, the reset check, ``make views`` or the extra rule decks.
-Those passed on the clean build, whose layout this rerun changes only in the ECO rounds, but they are unchecked here, so the design is not signed off.
-A full ``make signoff`` of the current commit is the next run.
+The sign-off command then ran in full on this database (``signoff run signoff/nahanni_dpd.toml -D flow=... -j 8 --record``, from the checkout of commit a651859), and ``make test-scan`` and ``make test-reset`` ran beside it.
+
+::
+
+   SIGNOFF PASS nahanni_dpd: 30 passed; not applicable: frozen, levels, faults, record
+
+Power is 104.6 mW at the typical corner and the static drop 0.135% at most.
+The scan shift test passed through all 16 chains, and the reset check passed.
+The extra rule decks were not run on this GDS.
+This database was built by ``make`` from the clean build's stages up to detailed routing, with the ECO and final stages redone, and the sign-off command was started by hand rather than by ``make signoff``, so one clean ``make signoff`` of the current commit has still not run.

@@ -19,12 +19,12 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Cell area (um2)
    * - 2026-12-25-eco-rerun
      - commit a1de00e, ECO and final on the clean build's routed database
-     - GDS; sign-off slack and electrical, own checks
+     - GDS and full sign-off (SIGNOFF PASS, started by hand)
      - +0.189 / +23.42 at sign-off
      - 0
      - +0.035 (fast)
      - 0
-     - not run
+     - 0 router violations; main and wells decks clean
      - 1,744,005 routed
    * - 2026-12-25-clean-build
      - commit 4bcd6bb, clean build by make signoff
