@@ -22,7 +22,7 @@ The memory-output capacitance miss of the third routed pass is gone: every memor
 The current commit changes the ECO to answer all three misses (commit a1de00e): the func round takes the port buffer off clk_test, every round resizes sg13g2_buf_1 cells on more than 0.06 pF and keeps its repairs off buf_1, and the final round repairs setup after its last buffers.
 Make reran the ECO and final stages on the clean build's routed database with it (runs/2026-12-25-eco-rerun.rst).
 On that database the sign-off command's slack and electrical checks pass (func setup +0.189 ns at slow, func hold +0.035 ns at fast, no pin over a limit), and every own check passes (clk_test's latest register 2.461 ns in shift, clk_core's 2.440 ns).
-The sign-off command then ran in full on that database, started by hand, and its verdict is SIGNOFF PASS with 30 checks passed; the scan shift test and the scan shift test and the reset check passed (runs/2026-12-25-eco-rerun.rst).
+The sign-off command then ran in full on that database, started by hand, and its verdict is SIGNOFF PASS with 30 checks passed; the scan shift test and the reset check passed (runs/2026-12-25-eco-rerun.rst).
 The database was made by `make` from the clean build's stages with the ECO and final stages redone, so one clean `make signoff` of the current commit has not run yet, and the targets table below still gives the clean build.
 The fixed-point accuracy miss is traced to one stage of the rotation units, and the RTL change that removes it is prepared on branch accuracy-rtl but has not been through the flow (runs/2026-12-25-accuracy-budget.rst).
 Open misses are listed in `signoff/pending`.
