@@ -31,7 +31,7 @@ Make reran the ECO stage and the final stage on the clean build's routed databas
 Checks
 ------
 
-The full sign-off run could not finish before hand-off, so the sign-off command ran only the checks that failed on the clean build, slack and electrical, on the final database (``--only slack,electrical``), and the own checks ran in full.
+The sign-off command first ran only the checks that failed on the clean build, slack and electrical, on the final database (``--only slack,electrical``), and the own checks ran in full.
 
 ::
 
@@ -95,5 +95,5 @@ The sign-off command then ran in full on this database (``signoff run signoff/na
 
 Power is 104.6 mW at the typical corner and the static drop 0.135% at most.
 The scan shift test passed through all 16 chains, and the reset check passed.
-The extra rule decks were not run on this GDS.
+The extra rule decks and ``make views`` were not run on this database.
 This database was built by ``make`` from the clean build's stages up to detailed routing, with the ECO and final stages redone, and the sign-off command was started by hand rather than by ``make signoff``, so one clean ``make signoff`` of the current commit has still not run.
