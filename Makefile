@@ -263,9 +263,9 @@ signoff-extra-rules: final
 	grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/nahanni_dpd.toml
 	signoff run $(EXTRA_RULES_DIR)/nahanni_dpd.toml -D flow=$(FLOW_DIR) --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_RULES_DIR)/out
 
-# Full sign-off: the command in both modes at every corner, then the own checks of what it does not measure
+# Full sign-off: the hand-off views, the command in both modes at every corner, then the own checks of what it does not measure
 SIGNOFF_OUT := build/signoff/nahanni_dpd
-signoff: final check-power-sources
+signoff: final check-power-sources views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
