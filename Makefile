@@ -199,6 +199,20 @@ $(STAMP_DIR)/signoff_own-$(CHECK_KEY): $(CHECK_STAGE)
 	@cat $(CHECK_DIR)/summary.txt
 	@touch $@
 
+# clk_core/clk_tx alignment window at the pins, from the final database, one session a corner
+ALIGNMENT_REPORT := $(CHECK_DIR)/alignment_window.txt
+.PHONY: alignment-window
+alignment-window: $(CHECK_STAGE)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(ALIGNMENT_REPORT)
+	@for corner in slow typ fast; do \
+	  status=0; CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=func CHECK_CORNER=$$corner \
+	    openroad -exit -no_init -threads 4 flow/scripts/alignment_window.tcl > $(CHECK_DIR)/alignment_$$corner.log 2>&1 || status=1; \
+	  grep '^alignment' $(CHECK_DIR)/alignment_$$corner.log | tee -a $(ALIGNMENT_REPORT) || true; \
+	  if [ $$status -ne 0 ] || ! grep -q "^alignment $$corner: PASS" $(CHECK_DIR)/alignment_$$corner.log; then \
+	    tail -n 5 $(CHECK_DIR)/alignment_$$corner.log; echo "alignment-window: FAIL"; exit 1; fi; \
+	done
+
 # Cases that each check must pass or fail
 test-checks:
 	bash flow/checks/test_checks.sh

@@ -92,6 +92,7 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 | `make signoff` | everything above and the hand-off views (`make views`), then the sign-off command in both modes at every corner, the own layout checks, the scan shift test and the reset check |
 | `make signoff-extra-rules` | the kit's extra rule decks alone on the final GDS, which the full sign-off run leaves out |
 | `make signoff-own` | the own layout checks alone, on the final database |
+| `make alignment-window` | the clk_core/clk_tx edge alignment window at the pins from the final database, one OpenROAD session a corner, in build/flow/checks/alignment_window.txt; fails when a corner has no window or a session cannot run |
 | `make test-checks` | each own layout check on good and bad cases in tests/cases/clock_checks |
 | `make test-scan`, `make test-scan-negative` | the scan shift test on the final netlist, and its run on a netlist with six broken chains |
 | `make image`, `make image-routed` | the placed and routed pictures in runs/ |
