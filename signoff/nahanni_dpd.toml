@@ -94,3 +94,12 @@ reason = "no writable register is wider than 16 bits, so the upper half of the 3
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "$flow/power_sources.toml"
+
+# Hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/nahanni_dpd.lef"
+built = "build/views/nahanni_dpd.lef"
+
+[[rebuilt]]
+committed = "views/nahanni_dpd_func_*.lib"
+built = "build/views/nahanni_dpd_func_*.lib"
