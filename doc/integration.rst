@@ -3,8 +3,8 @@ Integration notes
 
 Nahanni-DPD is a hard block, ``nahanni_dpd``, in IHP SG13G2.
 It is flat, contains six kit SRAMs, and takes its supply on TopMetal1 straps that your TopMetal2 straps cross.
-Unless a table names another source, every figure here comes from the third routed pass, the RTL of commit 952aeb3 with the flow of commit e89d230, and its sign-off run (run record Third routed pass and sign-off of commit 952aeb3).
-Figures are kept in tables so that you can replace them from the final run.
+Unless a table names another source, every figure here comes from the signed-off build: ``make signoff`` from a fresh clone of commit 2f9eecb with an empty build folder, the frozen RTL of commit 952aeb3, and its sign-off run (run record Clean sign-off of commit 2f9eecb).
+Figures are kept in tables so that you can replace them from a later run.
 
 Outline and keep-out
 --------------------
@@ -130,8 +130,8 @@ The drop in your grid from the pads to the crossing points is not part of it and
      - 1.62 mV, 0.14%
      - clkbuf_leaf_781_core_clk_regs at (1446.48, 204.63)
    * - VSS
-     - 1.16 mV, 0.10%
-     - max_length37870 at (1794.48, 381.39)
+     - 1.17 mV, 0.10%
+     - max_length38170 at (1794.48, 381.39)
 
 Clocks
 ------
@@ -189,119 +189,119 @@ The macros' clock pins are clocked up to 0.26 ns ahead of the registers on purpo
    * - clk_core, func
      - slow
      - 11,623
-     - 2.187
-     - 1.955
-     - 2.484
-     - 2.242
+     - 2.143
+     - 1.914
+     - 2.440
+     - 2.194
    * - clk_core, func
      - typical
      - 11,623
-     - 1.435
-     - 1.282
-     - 1.623
-     - 1.435
+     - 1.404
+     - 1.254
+     - 1.592
+     - 1.404
    * - clk_core, func
      - fast
      - 11,623
-     - 1.008
-     - 0.902
-     - 1.130
-     - 0.982
+     - 0.983
+     - 0.879
+     - 1.106
+     - 0.959
    * - clk_tx, func
      - slow
      - 144
-     - 1.944
-     - 1.781
-     - 2.009
-     - 1.989
+     - 1.910
+     - 1.748
+     - 1.974
+     - 1.954
    * - clk_tx, func
      - typical
      - 144
-     - 1.300
-     - 1.183
-     - 1.355
-     - 1.300
+     - 1.268
+     - 1.151
+     - 1.322
+     - 1.268
    * - clk_tx, func
      - fast
      - 144
-     - 0.937
-     - 0.846
-     - 0.986
-     - 0.913
+     - 0.908
+     - 0.816
+     - 0.956
+     - 0.884
    * - clk_obs, func
      - slow
      - 97
-     - 0.982
-     - 0.964
-     - 1.012
-     - 1.004
+     - 0.976
+     - 0.958
+     - 1.007
+     - 0.998
    * - clk_obs, func
      - typical
      - 97
-     - 0.638
-     - 0.625
-     - 0.661
-     - 0.638
+     - 0.635
+     - 0.622
+     - 0.658
+     - 0.635
    * - clk_obs, func
      - fast
      - 97
-     - 0.434
-     - 0.424
+     - 0.432
+     - 0.423
      - 0.452
-     - 0.424
+     - 0.423
    * - clk_reg, func
      - slow
      - 100
+     - 0.695
+     - 0.683
+     - 0.708
      - 0.703
-     - 0.692
-     - 0.711
-     - 0.712
    * - clk_reg, func
      - typical
      - 100
-     - 0.452
-     - 0.444
+     - 0.447
+     - 0.438
      - 0.458
-     - 0.452
+     - 0.447
    * - clk_reg, func
      - fast
      - 100
-     - 0.304
-     - 0.297
-     - 0.310
-     - 0.300
+     - 0.301
+     - 0.292
+     - 0.312
+     - 0.298
    * - clk_test, shift
      - slow
      - 11,964
-     - 2.350
-     - 2.120
-     - 2.648
-     - 2.402
+     - 2.164
+     - 1.935
+     - 2.461
+     - 2.216
    * - clk_test, shift
      - typical
      - 11,964
-     - 1.531
-     - 1.367
-     - 1.721
-     - 1.531
+     - 1.419
+     - 1.271
+     - 1.609
+     - 1.419
    * - clk_test, shift
      - fast
      - 11,964
-     - 1.070
-     - 0.944
-     - 1.193
-     - 1.047
+     - 0.999
+     - 0.888
+     - 1.123
+     - 0.975
 
 clk_core and clk_tx alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints define clk_core and clk_tx at their pins with aligned rising edges, and every path between the two clocks is timed in both directions with that alignment.
-Inside the block the two trees are matched at the crossing registers (mean gap 0.262 ns at slow, 0.142 ns typical, 0.079 ns fast, clk_core later).
+Inside the block the two trees are matched on every path between them: the widest gap between a launching and a capturing register's clock arrival is 0.345 ns at slow, 0.220 ns typical and 0.149 ns fast, against a limit of 0.5 ns (``make signoff-own``).
 You must deliver a clk_tx rising edge to its pin at the same time as the corresponding clk_core edge to its pin.
 Any offset between the two pins is taken from the slack of the crossing paths, so it must stay inside the window below at every corner.
 
 The window is the smaller of the two slacks on each side, taken from the worst setup and hold slack of the crossing paths in each direction.
-They were read with find_timing_paths from clock to clock in one OpenROAD session a corner on the final database with its nominal SPEF.
+``make alignment-window`` reads them with find_timing_paths from clock to clock, in one OpenROAD session a corner on the final database with its nominal SPEF, and writes them to build/flow/checks/alignment_window.txt (give ``CHECK_DB`` and ``CHECK_SPEF`` to read another database).
 A clk_tx edge that comes late uses up the hold slack of the clk_core to clk_tx paths, and one that comes early uses up the hold slack of the clk_tx to clk_core paths.
 
 .. list-table::
@@ -313,20 +313,20 @@ A clk_tx edge that comes late uses up the hold slack of the clk_core to clk_tx p
      - clk_core to clk_tx, setup and hold (ns)
      - clk_tx to clk_core, setup and hold (ns)
    * - slow
-     - 1.090
-     - 0.409
-     - 1.837, 1.090
-     - 2.761, 0.409
+     - 1.061
+     - 0.429
+     - 2.425, 1.061
+     - 2.959, 0.429
    * - typical
-     - 0.615
-     - 0.245
-     - 4.078, 0.615
-     - 4.713, 0.245
+     - 0.605
+     - 0.248
+     - 4.438, 0.605
+     - 4.840, 0.248
    * - fast
-     - 0.338
-     - 0.141
-     - 5.390, 0.338
-     - 5.864, 0.141
+     - 0.336
+     - 0.140
+     - 5.613, 0.336
+     - 5.949, 0.140
 
 The fast corner sets the window, so keep the two pins within 0.14 ns with clk_tx early and 0.33 ns with clk_tx late.
 The limiting paths end at u_coef.coef_i[3] (clk_core to clk_tx) and u_capture.obs_done (clk_tx to clk_core).
@@ -429,7 +429,7 @@ The effect of each reset on the other domains is described in the interface spec
 Power
 -----
 
-The sign-off command measured 104.5 mW at the typical corner (1.2 V, 25 C) in func mode.
+The sign-off command measured 104.6 mW at the typical corner (1.2 V, 25 C) in func mode.
 The activity comes from the bench's workload test (test=workload), which runs one refit of the 448-row workload case and reads every window word, over 1.58 ms of simulated time with every clock at its sign-off period.
 The figure is an average over capture, alignment, solve and publish, so refits that follow each other more closely, or longer idle times, change it.
 
@@ -443,11 +443,11 @@ The figure is an average over capture, alignment, solve and publish, so refits t
    * - Registers
      - 42.2
    * - Combinational logic
-     - 13.1
+     - 13.2
    * - SRAMs
      - 2.4
-   * - Total (internal 79.5, switching 24.9, leakage 0.03)
-     - 104.5
+   * - Total (internal 79.6, switching 25.0, leakage 0.03)
+     - 104.6
 
 The activity was recorded without cell delays, so glitch power is left out, and no other corner was analysed.
 Take the figure as an estimate.
@@ -500,13 +500,15 @@ Timing exceptions
 -----------------
 
 Every exception of the two modes is listed below with the reason written beside it in the constraints.
-The counts were taken on the database of the third routed pass with ``flow/scripts/count_exceptions.tcl``, one OpenROAD session a mode at the slow corner, with case analysis applied and the path exceptions counted before they are applied.
+The counts were taken on the signed-off database with ``flow/scripts/count_exceptions.tcl``, one OpenROAD session a mode at the slow corner, with case analysis applied and the path exceptions counted before they are applied.
 A path count is the number of timing endpoints that the exception's -from and -to objects reach, and a case analysis count is the number of cell input pins that the constant reaches.
 The endpoint counts of the path exceptions add up to 176, the sign-off command's figure of excepted endpoints.
+Run it once a mode, and name the final database with ``COUNT_DB`` if it is not the one in build/flow:
 
 .. code-block:: text
 
    make run-tcl SCRIPT=flow/scripts/count_exceptions.tcl COUNT_MODE=func NUM_CORES=4
+   make run-tcl SCRIPT=flow/scripts/count_exceptions.tcl COUNT_MODE=shift NUM_CORES=4
 
 .. list-table::
    :header-rows: 1
@@ -520,12 +522,12 @@ The endpoint counts of the path exceptions add up to 176, the sign-off command's
      - set_case_analysis 0
      - test_mode
      - every clock mux selects its functional clock
-     - 31 pins
+     - 36 pins
    * - func
      - set_case_analysis 0
      - scan_en
      - every scan flop loads its data input
-     - 14,237 pins
+     - 14,236 pins
    * - func
      - set_max_delay 8.333 -ignore_clock_latency
      - from rst_core_n
@@ -595,12 +597,12 @@ The endpoint counts of the path exceptions add up to 176, the sign-off command's
      - set_case_analysis 1
      - test_mode
      - every clock mux selects clk_test and every reset comes from its pin
-     - 85 pins
+     - 86 pins
    * - shift
      - set_case_analysis 1
      - scan_en
      - every scan flop loads its scan input
-     - 14,237 pins
+     - 14,236 pins
 
 clk_core and clk_tx have no exception between them, and the capture buffers need none, because the macros have no arc from their write port to their read port and clk_core reads a buffer only after the synchronized completion.
 
@@ -611,7 +613,7 @@ Views
 It reads the database named by ``VIEWS_DB``, which is the flow's own build folder unless you give another on the command line, and then it takes the database as it stands without running the flow.
 The abstract, the constraints and the models are read back and checked as they are written, and ``make views-test`` shows each of those checks failing on a broken input.
 The GDS, netlists and SPEF files are written or copied without a check of their own.
-A run takes about 11 minutes on four threads and under 2.5 GB, most of it in timing the project's own constraints at three corners.
+A run takes about 10 minutes on four threads (571 s in the signed-off build) and under 2.5 GB, most of it in timing the project's own constraints at three corners.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +674,7 @@ Model accuracy
 
 The read-back places the block in a one-instance wrapper with the abstract and a model, times it with the block's clocks, exceptions, derates, drivers, loads and budgets, and compares each port's worst slack with the flat block's at the same corner.
 It fails if a model cannot be read, a port is missing or a port is timed on one side only.
-The figures below are the largest differences in a port group, from ``make views`` on the final database of "Third routed pass and sign-off of commit 952aeb3".
+The figures below are the largest differences in a port group, from the ``make views`` step of the signed-off build (build/views/readback.txt).
 
 .. list-table::
    :header-rows: 1
@@ -682,21 +684,19 @@ The figures below are the largest differences in a port group, from ``make views
      - Inputs, model less block (ns)
      - Resets, model less block (ns)
    * - slow
-     - -0.020 to +0.028
-     - +0.061 to +0.177
-     - +0.745 to +2.067
+     - -0.026 to +0.029
+     - +0.060 to +0.175
+     - +0.744 to +2.051
    * - typical
-     - -0.001 to +0.012
-     - +0.040 to +0.117
-     - +0.472 to +1.364
+     - -0.009 to +0.011
+     - +0.039 to +0.109
+     - +0.469 to +1.347
    * - fast
-     - -0.006 to +0.008
-     - +0.027 to +0.089
-     - +0.312 to +0.968
+     - -0.001 to +0.006
+     - +0.027 to +0.083
+     - +0.309 to +0.952
 
-``make views`` on the database of "Clean build and sign-off of commit 4bcd6bb" gave the same picture: every port other than the resets lies within -0.020 to +0.175 ns at slow, -0.007 to +0.112 ns at typical and 0.000 to +0.085 ns at fast, and the resets reach +2.054, +1.350 and +0.955 ns (build/views/readback.txt).
-
-The clock-to-output arcs take the derates at the chip and match the block within 28 ps.
+The clock-to-output arcs take the derates at the chip and match the block within 29 ps.
 The setup and hold arcs of the inputs are constraints, which a derate does not scale, so every input reads more slack through the model than in the block, for setup and for hold.
 Keep at least 0.2 ns of margin at the model's inputs at the slow corner, or confirm a tight input on the flat netlist.
 
@@ -705,23 +705,22 @@ Parasitics
 
 The flow extracts the routed block once, with the kit's OpenRCX rules, which hold a single corner.
 The three SPEF files are therefore the same extraction, and the figures above rest on it.
-Sign-off extracts again with its own corner rules, so its slacks differ from these (func hold at the fast corner is +0.075 ns here and +0.034 ns at sign-off).
+Sign-off scales that extraction for each corner, so its slacks differ from these (func hold at the fast corner is +0.060 ns here and +0.035 ns at sign-off, func setup at the slow corner +0.432 ns here and +0.189 ns at sign-off).
 
 Not run and estimated
 ---------------------
 
-The block is not signed off.
-The sign-off command's verdict on the third routed pass was SIGNOFF OPEN, with the capacitance miss in the first row below, and on the clean build of commit 4bcd6bb it is SIGNOFF FAIL, with the misses listed in that run's record (Clean build and sign-off of commit 4bcd6bb): func setup -0.412 ns at slow, slew at two factor bank inputs, and clk_test insertion 2.797 ns in shift.
+The block is signed off: the sign-off command's verdict on the clean build of commit 2f9eecb is SIGNOFF PASS, and the project's own checks, the scan shift test and the reset check pass.
+The items below were left out of that run or rest on an estimate.
+The model of the QR solver misses its accuracy target on four of eight random draws (worst coefficient error -37.0 dB against -40 dB); this does not change the block's interface or timing, and the README lists it as an open item.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Status
-   * - Capacitance at u_align.u_profile.u_macro/A_DOUT[51]
-     - Miss on the third pass, 71.02 fF against its 64 fF limit; closed on the clean build, where every memory output is buffered at its pin
    * - Kit extra rule decks
-     - Clean on the final GDS of the third pass and of the clean build (run record Extra rule decks on the final GDS); not run after the ECO rerun
+     - Not run on the signed-off GDS. They were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, whose routing the signed-off build shares up to its ECO rounds (run record Extra rule decks on the final GDS)
    * - Density rules
      - Not checked, because the block carries no metal fill and fill is placed at chip level
    * - Inside the SRAMs

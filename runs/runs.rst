@@ -17,6 +17,24 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-25-clean-signoff
+     - commit 2f9eecb, clean build by make signoff
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +0.189 / +23.42 at sign-off
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,744,005 routed
+   * - 2026-12-25-factor-element-norms-flow
+     - commit 8368254 (branch accuracy-rtl), make signoff from a fresh clone
+     - final ECO round (stopped, RSZ-0074)
+     - +0.433 / +23.86 before the final round
+     - 0
+     - +0.062
+     - 0
+     - 0 router violations after detailed route
+     - 1,454,360 at the floorplan
    * - 2026-12-25-eco-rerun
      - commit a1de00e, ECO and final on the clean build's routed database
      - GDS and full sign-off (SIGNOFF PASS, started by hand)
