@@ -611,7 +611,7 @@ Views
 
 ``make views`` builds the block's views for the chip from the final database of the flow and writes them to build/views.
 It reads the database named by ``VIEWS_DB``, which is the flow's own build folder unless you give another on the command line, and then it takes the database as it stands without running the flow.
-The abstract, the constraints and the models are read back and checked as they are written, and ``make views-test`` shows each of those checks failing on a broken input.
+The abstract, the constraints and the models are read back and checked as they are written, and ``make views-test``, given the same ``VIEWS_DB``, shows each of those checks failing on a broken input.
 The GDS, netlists and SPEF files are written or copied without a check of their own.
 A run takes about 10 minutes on four threads (571 s in the signed-off build) and under 2.5 GB, most of it in timing the project's own constraints at three corners.
 

@@ -17,6 +17,15 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-25-release
+     - commit 4e98e0b on the clean sign-off's database
+     - sign-off with --release (SIGNOFF PASS)
+     - +0.189 / +23.42 at sign-off
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,744,005 routed
    * - 2026-12-25-clean-signoff
      - commit 2f9eecb, clean build by make signoff
      - GDS, views and sign-off (SIGNOFF PASS)

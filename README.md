@@ -7,24 +7,20 @@ It is one flat block, `nahanni_dpd`, in IHP SG13G2 with six kit SRAMs, and its m
 
 ![Routed layout](runs/nahanni_dpd_routed.png)
 
-The picture shows the routed block of the clean build of commit 4bcd6bb: placed cells shaded by unit, the six memories and the PLL keep-out outlined, and the clock trunks in red, with the rest of the routing left out. The capture buffers and the correlation profile sit on the south edge, the factor banks on the north edge and the aligned buffer on the east edge under the PLL keep-out.
+The picture shows the routed block of the clean sign-off of commit 2f9eecb: placed cells shaded by unit, the six memories and the PLL keep-out outlined, and the clock trunks in red, with the rest of the routing left out. The capture buffers and the correlation profile sit on the south edge, the factor banks on the north edge and the aligned buffer on the east edge under the PLL keep-out.
 
 ## Status
 
-The design is not yet signed off by one clean `make signoff`, although the sign-off command passes on the database of the current commit (below).
-`make signoff` ran from a fresh clone of commit 4bcd6bb with an empty build folder and rebuilt the frozen RTL of commit 952aeb3 to GDS, all three ECO rounds included, in 13,588 s on eight threads (runs/2026-12-25-clean-build.rst).
-The stage keys of the current commit equal that build's up to global and detailed routing; the ECO stage and those after it changed.
-The sign-off command's verdict is SIGNOFF FAIL: 27 checks passed, and slack and electrical failed.
-Func setup at the slow corner is -0.412 ns on a path through a chain of sg13g2_buf_1 fanout buffers, and two factor bank data inputs, u_solver.u_bank0.u_macro/A_DIN[34] and A_DIN[35], see 0.645 and 0.605 ns of slew against their 0.595 ns limit.
-Of the own checks, clock_tree fails: clk_test's latest register in shift arrives at 2.797 ns against 2.7 ns, because the func ECO round buffers the clk_test port.
-The other own checks, the scan shift test and the reset check pass.
-The memory-output capacitance miss of the third routed pass is gone: every memory output is buffered at its pin during placement (runs/2026-12-25-memory-outputs.rst).
-The current commit changes the ECO to answer all three misses (commit a1de00e): the func round takes the port buffer off clk_test, every round resizes sg13g2_buf_1 cells on more than 0.06 pF and keeps its repairs off buf_1, and the final round repairs setup after its last buffers.
-Make reran the ECO and final stages on the clean build's routed database with it (runs/2026-12-25-eco-rerun.rst).
-On that database the sign-off command's slack and electrical checks pass (func setup +0.189 ns at slow, func hold +0.035 ns at fast, no pin over a limit), and every own check passes (clk_test's latest register 2.461 ns in shift, clk_core's 2.440 ns).
-The sign-off command then ran in full on that database, started by hand, and its verdict is SIGNOFF PASS with 30 checks passed; the scan shift test and the reset check passed (runs/2026-12-25-eco-rerun.rst).
-The database was made by `make` from the clean build's stages with the ECO and final stages redone, so one clean `make signoff` of the current commit has not run yet, and the targets table below still gives the clean build.
-The fixed-point accuracy miss is traced to one stage of the rotation units, and the RTL change that removes it is prepared on branch accuracy-rtl but has not been through the flow (runs/2026-12-25-accuracy-budget.rst).
+The block is signed off.
+`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of commit 2f9eecb with an empty build folder, rebuilt the frozen RTL of commit 952aeb3 to GDS with all three ECO rounds, built the hand-off views, and ran the sign-off command, the own checks, the scan shift test and the reset check, in 13,892 s on eight threads with another flow sharing the machine (runs/2026-12-25-clean-signoff.rst).
+The sign-off command's verdict is SIGNOFF PASS, with 29 checks passed, and the own checks, the scan shift test and the reset check pass.
+Its lock check had nothing to compare, because the clone sat outside the workspace that keeps the specification's locked limits; the release run below passed it on the same database.
+Every figure in the table below and in runs/signoff.csv comes from that run.
+The commits after 2f9eecb add the committed views, the alignment-window report and documents, and leave every stage key of the flow unchanged.
+
+One target is open: the fixed-point accuracy of the QR solver (`model_accuracy` in signoff/pending), which the sign-off command does not judge.
+Its cause is known and its fix works in the model (runs/2026-12-25-accuracy-budget.rst), and the RTL that carries it, on branch accuracy-rtl, passes the bench, coverage, mutants and the RTL check against its placed netlist.
+Its full run from a fresh clone stopped in the final ECO round on a tool error (RSZ-0074, runs/2026-12-25-factor-element-norms-flow.rst), so it is not merged.
 Open misses are listed in `signoff/pending`.
 
 RTL freeze is declared at commit 952aeb3, with the last RTL changes that the runs called for (runs/2026-12-24-rtl-comparison.rst and that commit's message).
@@ -32,27 +28,27 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,938 cycles, 239 a row | sign-off bench and goals, clean build of commit 4bcd6bb (runs/2026-12-25-clean-build.rst) |
+| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,938 cycles, 239 a row | sign-off bench and goals, clean sign-off of commit 2f9eecb (runs/2026-12-25-clean-signoff.rst) |
 | Outline | die area at most 4,120,000 um2 | 2307.36 x 1776.60 um, 4,099,256 um2 | sign-off goals, same run |
-| Setup, func, sign-off | 0 at slow, typical and fast | -0.412 ns slow (miss, 2 endpoints), +3.105 typical, +4.958 fast | sign-off slack, same run |
-| Setup, shift, sign-off | 0 | +23.121 ns slow | same |
-| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.165 slow, +0.133 typical, +0.050 fast; shift +0.270, +0.169, +0.093 | same |
-| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.448 ns, clk_tx 1.982, clk_obs 1.015, clk_reg 0.710 (func, slow); clk_test 2.797 in shift at slow (miss) | make signoff-own, same database |
-| Clock skew within a domain | at most 0.6 ns | clk_core 0.531 ns, clk_tx 0.231, clk_test 0.531 in shift (slow, the worst corner) | same |
-| clk_core/clk_tx clock match on every path between them | within 0.5 ns | worst of 1,176 register pairs 0.346 ns slow, 0.222 typical, 0.153 fast (u_control.capture_arm to u_capture.act_count[1]) | same |
-| Hold buffers | at most 8% of cell area | 1.480% (1,573 cells), of which 1.185% (1,259 cells) on hold paths from clk_core to clk_core in func (runs/2026-12-25-hold-buffers.rst) | same |
-| Utilization | at most 70%; 52% at the floorplan | 60.52% routed; 52.04% at the floorplan | same |
-| Static IR drop | at most 3% a rail | 0.135% at most, fed at 699 points | sign-off ir, same run |
-| Power | | 104.5 mW at the typical corner with the workload's activity | sign-off power, same run |
-| Electrical (slew, capacitance, fanout) | the Liberty limits | slew: u_solver.u_bank0.u_macro/A_DIN[34] 0.645 ns and A_DIN[35] 0.605 ns against 0.595 ns at slow (miss); capacitance and fanout: none over | sign-off electrical, same run |
-| Design rules | kit decks clean, no waiver | main and wells decks clean; with the extra rule decks, clean on the third pass's and this build's final GDS (11,219 s, runs/2026-12-25-extra-rule-decks.rst); density not checked (below) | sign-off drc, same run |
+| Setup, func, sign-off | 0 at slow, typical and fast | +0.189 ns slow, +3.232 typical, +4.953 fast | sign-off slack, same run |
+| Setup, shift, sign-off | 0 | +23.418 ns slow | same |
+| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.190 slow, +0.109 typical, +0.035 fast; shift +0.292, +0.159, +0.094 | same |
+| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.440 ns, clk_tx 1.974, clk_obs 1.007, clk_reg 0.708 (func, slow); clk_test 2.461 in shift at slow | make signoff-own, same run |
+| Clock skew within a domain | at most 0.6 ns | clk_core 0.526 ns, clk_tx 0.227, clk_test 0.526 in shift (slow, the worst corner) | same |
+| clk_core/clk_tx clock match on every path between them | within 0.5 ns | worst of 1,176 register pairs 0.345 ns slow, 0.220 typical, 0.149 fast (u_control.capture_arm to u_capture.act_count[1]) | same |
+| Hold buffers | at most 8% of cell area | 1.480% (1,581 cells), of which 1.185% (1,266 cells) on hold paths from clk_core to clk_core in func (runs/2026-12-25-hold-buffers.rst) | same |
+| Utilization | at most 70%; 52% at the floorplan | 60.74% routed; 52.04% at the floorplan | same |
+| Static IR drop | at most 3% a rail | 0.135% at most (VDD), 0.097% (VSS), fed at 699 points | sign-off ir, same run |
+| Power | | 104.6 mW at the typical corner with the workload's activity | sign-off power, same run |
+| Electrical (slew, capacitance, fanout) | the Liberty limits | no pin over a limit in either mode at any corner | sign-off electrical, same run |
+| Design rules | kit decks clean, no waiver | main and wells decks clean; the extra rule decks were not run on this GDS, and were clean on the final GDS of the clean build of commit 4bcd6bb, whose routing this build shares up to the ECO (runs/2026-12-25-extra-rule-decks.rst); density not checked (below) | sign-off drc, same run |
 | LVS, routing opens and shorts, antennas | clean | passed; router 0 violations | sign-off lvs, routing and antenna, same run |
 | RTL against the layout netlist | equal | passed: 37,735 points, 531 of them on 20,000 random cycles | sign-off rtl, same run |
 | Scan chains | none over 1,000 flops; shift through every chain | 16 chains, the 13 on clk_core at most 894 flops; shift test passed on the final netlist | make test-scan, same run |
 | Size | about 33,000 cells planned; sign-off ceiling | sign-off size passed: 81,510 logic cells against 99,000 (see below) | same run |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | sign-off coverage, same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20; the five survivors are discussed in doc/verification.rst | sign-off mutants, same run |
-| Fixed-point accuracy | coefficient error at most -40 dB | -43.4 dB on the workload case; four of eight other draws miss (worst -37.0 dB); the budget by stage is `python3 model/accuracy_budget.py` | `python3 model/accuracy.py` |
+| Fixed-point accuracy | coefficient error at most -40 dB | -43.4 dB on the workload case; four of eight other draws miss (worst -37.0 dB); the budget by stage is `python3 model/accuracy_budget.py` (open) | `python3 model/accuracy.py` |
 
 The block is larger than planned.
 Most of the growth is in the QR solver's block-floating-point datapath (about 27,000 cells and 7,200 flops besides its multipliers, against 12,500 cells planned for the whole solver), and the fifteen 16x16 multipliers take about 20,000 cells, since this kit has no full-adder cell.
@@ -97,13 +93,13 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 | `make test-scan`, `make test-scan-negative` | the scan shift test on the final netlist, and its run on a netlist with six broken chains |
 | `make image`, `make image-routed` | the placed and routed pictures in runs/ |
 | `make views` | the block's hand-off views in build/views from the final database: GDS, abstract LEF, netlists, SPEF, an SDC for each mode and func-mode Liberty models at slow, typical and fast, with the abstract, constraints and models read back and checked (Integration notes, section Views) |
-| `make views-test` | each views check on broken inputs, after `make views` |
+| `make views-test` | each views check on broken inputs, after `make views` and with the same `VIEWS_DB` |
 | `make test` | the model checks, the unit benches and the reset check |
 | `make run-tcl SCRIPT=...` | a Tcl script in OpenROAD with the flow's settings |
 
 A stage is redone when the content of its inputs changes, and `FLOW_DIR` chooses its build folder.
 Build products go to `build/`, which can be a link to a folder elsewhere.
-A full build to GDS took 10,452 s on eight threads in the clean build, most of it in detailed routing and the three ECO rounds' reroutes, and `make signoff` 13,588 s in all, with other runs sharing the machine (runs/2026-12-25-clean-build.rst).
+A full build to GDS took 10,761 s of stage time on eight threads in the clean sign-off, most of it in detailed routing and the three ECO rounds' reroutes, and `make signoff` 13,892 s in all, with another flow sharing the machine (runs/2026-12-25-clean-signoff.rst).
 
 ## Sign-off
 
@@ -119,9 +115,19 @@ The block is flat, so flat timing across a hierarchy of hardened blocks does not
 
 ## Release
 
-Release 1.0 has not been made.
-The clean build's sign-off verdict is SIGNOFF FAIL, so `signoff run signoff/nahanni_dpd.toml --release` was not run on it.
-The hand-off views build from that database with `make views` (Integration notes, section Views), and the hold-buffer report is written by `make signoff-own` to build/flow/checks/hold_buffers.rst.
+Release 1.0 is commit 4e98e0b: the RTL frozen at commit 952aeb3, the flow and constraints of commit 2f9eecb, and the hand-off LEF and func Liberty models in views/.
+`signoff run signoff/nahanni_dpd.toml --release` on the database of the clean sign-off gave SIGNOFF PASS, with 31 checks passed, the lock of the specification's limits, the committed views and the recorded figures among them (runs/2026-12-25-release.rst).
+
+Closed: every check of the sign-off command, with setup and hold met in both modes at every corner, no electrical miss, clean LVS, antennas, routing and main and wells decks, and the goals for the outline and the solve time; and every own check, the scan shift test and the reset check.
+Open: the fixed-point accuracy of the QR solver, four of eight random draws above -40 dB of coefficient error (worst -37.0 dB), listed in signoff/pending with its cause and the unmerged fix.
+Not run on the release's GDS: the kit's extra rule decks, which were clean on the GDS of the clean build of commit 4bcd6bb with the same routing before the ECO.
+
+The views are built by `make views`, which `make signoff` runs after the flow, and go to build/views: GDS, abstract LEF, netlists with and without supply pins, SPEF at each corner, an SDC for each mode with every value resolved, func-mode Liberty at slow, typical and fast with port budgets, and the read-back report.
+`make views VIEWS_DB=folder` builds them from another final database without running the flow.
+views/ holds the LEF and Liberty of the release, which the sign-off command's rebuilt check holds to the ones just built.
+The integration notes (doc/integration.rst) give the outline, pins, power feed, clocks, budgets, resets, scan, exceptions and what was estimated.
+
+`make signoff` rebuilds everything from a clean checkout: the clean sign-off took 13,892 s on eight threads.
 
 ## Documents
 
