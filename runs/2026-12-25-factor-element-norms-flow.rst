@@ -71,6 +71,17 @@ The final round's second repair_design, which follows its hold repair, builds bu
 In the shift round's database, net _097637_ is a local net of three pins, an sg13g2_nand2_2 driving an sg13g2_a21oi_2 and an sg13g2_nand3_1 within 5 um of it; whether the final round's hold repair put a buffer on it was not checked.
 A rerun of the final round by hand on the run's shift-round database, with the incremental global route ended and started again ahead of that repair_design, stopped with the same error on the same net after 193 s, so routing the changed nets globally does not give the tree builder a complete route for it.
 That change was therefore not kept.
+
+Two more reruns of the final round printed the session's electrical misses just ahead of that repair_design:
+
+::
+
+   ECO final diagnostic: 2 slew, 0 capacitance, 0 fanout violations before the last repair_design
+   u_capture.u_obs_buffer.u_macro/A_MEN    0.60    0.60   -0.01 (VIOLATED)
+   u_capture.u_obs_buffer.u_macro/A_WEN    0.60    0.60   -0.01 (VIOLATED)
+
+The round's first repair_design had reported these two pins repaired, and the clean sign-off's final round had none, so its last repair_design ran through every net without a repair.
+Here it had work to do, and it stopped on _097637_, a net with no miss of its own, while it walked the nets.
 The first round's repair_design on the same session type passed on every net, and the clean sign-off of commit 2f9eecb passed the same step on its own netlist.
 
 Not run
@@ -78,4 +89,4 @@ Not run
 
 The final round, GDS, the hand-off views, the sign-off command and the own checks did not run on this netlist.
 model_accuracy stays in signoff/pending on main.
-The next attempt should find why the global route of _097637_ reaches only one of its loads (for example by writing the net's guides before the final repair_design), or take that repair's parasitics from the extracted wires, and then rerun the ECO stage, which redoes all three rounds (about two hours).
+The next attempt should drive the obs buffer's enable pins hard enough in placement or the first ECO round that no later repair is needed there, find why the global route of _097637_ reaches only one of its loads (for example by writing the net's guides before the final repair_design), and then rerun the ECO stage, which redoes all three rounds (about two hours).
