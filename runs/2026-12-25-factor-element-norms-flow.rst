@@ -80,7 +80,7 @@ Two more reruns of the final round printed the session's electrical misses just 
    u_capture.u_obs_buffer.u_macro/A_MEN    0.60    0.60   -0.01 (VIOLATED)
    u_capture.u_obs_buffer.u_macro/A_WEN    0.60    0.60   -0.01 (VIOLATED)
 
-The round's first repair_design had reported these two pins repaired, and the clean sign-off's final round had none, so its last repair_design ran through every net without a repair.
+The round's first repair_design had found two slew violations and reported two nets repaired, and the clean sign-off's final round had no violation, so its last repair_design ran through every net without a repair.
 Here it had work to do, and it stopped on _097637_, a net with no miss of its own, while it walked the nets.
 The first round's repair_design on the same session type passed on every net, and the clean sign-off of commit 2f9eecb passed the same step on its own netlist.
 
