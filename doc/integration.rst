@@ -650,7 +650,7 @@ That trial is not part of ``make views``.
 Constraints
 ~~~~~~~~~~~
 
-The project's constraints measure the mean clock arrival with a helper of the sign-off tool, which you do not need.
+The project's constraints measure the mean clock arrival with a procedure that the installed sign-off tool provides, which you do not need.
 The hand-off SDC of each mode is written from the timed design instead, so it holds numbers only, and each port budget names its reference register with ``-reference_pin``.
 The written reason of each exception stands above it.
 It is meant for the flat netlist with the SPEF files.

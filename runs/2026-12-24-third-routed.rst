@@ -62,7 +62,7 @@ Stages
      - 53 s, 74 s, 1,864 s
      - extraction, test clock plan, then the round: before, setup +0.310 ns, hold +0.057 ns; 2 buffers for slew and capacitance, 1 test clock buffer, 2 cells resized for setup, 20 hold buffers; 137 cells; two antenna rounds
 
-Times are those of a machine that ran a drc check and a helper's bench runs beside the flow.
+Times are those of a machine that ran a drc check and other bench runs beside the flow.
 The shift round and the final round were started by hand with the commands of make's ECO recipe, after eco.tcl had changed in ways that leave the rounds before them as they ran, so that the func round was not run again; a clean make runs all three in one stage.
 Setup read in the ECO sessions comes from the flow's nominal extraction at the slow and fast corners together.
 
