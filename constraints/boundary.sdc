@@ -11,6 +11,10 @@ foreach port [all_inputs] {
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 
+# Limit clock transitions
+# Every clock edge stays within 0.3 ns at each pin of its tree, so that register and memory timing is read from the sharp-edge rows of the kit's tables and the insertion spread between corners stays small.
+set_max_transition -clock_path 0.3 [all_clocks]
+
 # Load outputs
 set_load 0.020 [all_outputs]
 
