@@ -74,6 +74,44 @@ module reset_x_tb;
   always @(posedge clk_tx) if (checking) check_known("clk_tx");
   always @(posedge clk_reg) if (checking) check_known("clk_reg");
 
+  `include "reset_registers.svh"
+
+  // Count a domain's unknown registers with a reset value
+  task automatic check_reset_registers(input string domain, input string when);
+    int unknown;
+    unknown = unknown_reset_registers(domain);
+    if (unknown != 0) begin
+      failures++;
+      $display("FAIL %t %s: %0d registers with a reset are unknown %s", $time, domain, unknown, when);
+    end else begin
+      $display("reset_x: %s registers with a reset known %s", domain, when);
+    end
+  endtask
+
+  // Expect each domain's registers known after the edges its synchronizer takes
+  // The pins start low without a falling edge, so the asynchronous synchronizers
+  // clear only at their first clock edge.
+  initial begin
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        #1 check_reset_registers("core", "after two clk_core edges");
+      end
+      begin
+        repeat (2) @(posedge clk_tx);
+        #1 check_reset_registers("tx", "after two clk_tx edges");
+      end
+      begin
+        @(posedge clk_obs);
+        #1 check_reset_registers("obs", "after one clk_obs edge");
+      end
+      begin
+        @(posedge clk_reg);
+        #1 check_reset_registers("reg", "after one clk_reg edge");
+      end
+    join
+  end
+
   // Read one register through the four-phase port
   task automatic read_register(input logic [9:0] address, output logic [31:0] data);
     @(posedge clk_reg);
@@ -96,10 +134,25 @@ module reset_x_tb;
 
   initial begin
     logic [31:0] value;
+    int          reset_ns;
 
     // Hold every reset for its minimum length with the clocks running
-    $display("reset_x: resets low for 200 ns");
-    #200;
+    // +reset_ns shortens it, to show the checks failing.
+    if (!$value$plusargs("reset_ns=%d", reset_ns)) reset_ns = 200;
+    $display("reset_x: resets low for %0d ns", reset_ns);
+    #(reset_ns - 1);
+
+    // Check that every reset still holds its domain just before the release
+    if (dut.core_rst_n !== 1'b0 || dut.tx_rst_n !== 1'b0 || dut.obs_rst_n !== 1'b0 || dut.reg_rst_n !== 1'b0) begin
+      failures++;
+      $display("FAIL %t internal resets core %b tx %b obs %b reg %b", $time,
+               dut.core_rst_n, dut.tx_rst_n, dut.obs_rst_n, dut.reg_rst_n);
+    end
+    check_reset_registers("core", "at the release");
+    check_reset_registers("tx", "at the release");
+    check_reset_registers("obs", "at the release");
+    check_reset_registers("reg", "at the release");
+    #1;
     rst_core_n = 1'b1;
     rst_tx_n = 1'b1;
     rst_obs_n = 1'b1;
