@@ -107,6 +107,7 @@ What is not checked
 
 * Scan shift in the bench. The ``test_clock`` run holds scan_en and scan_in at 0, and scan_out is judged only by the edge check. Windows are not read in test mode, because the memories are disabled, and the refit that its capture starts is not judged beyond ALIGN. Shift through the chains is tested on the layout's netlist instead (see Scan shift test below).
 * Unknown values. Verilator simulates two states, so the checks for unknown outputs after reset have force only in a four-state simulator.
+  The four-state reset check runs no refit, so a register without a reset that a refit reads before writing it would not be found (see Four-state reset check below).
 * The internal basis rows, factor and equalizer taps, which are seen only through the published coefficients.
 * The aligned buffer outside the aligned range, which the model leaves undefined.
 * The exact latency of a reset stopping a publish, beyond the two clk_tx edges allowed above, and the exact clk_obs cycle in which the observation capture starts.
@@ -117,10 +118,66 @@ Four-state reset check
 ----------------------
 
 ``tests/reset/run_reset_x.sh`` simulates the whole RTL in Icarus Verilog, where every register starts unknown.
-It holds all four resets low for their minimum of 200 ns with every clock running, releases them, and then checks at every clk_tx and clk_reg edge that coef_valid, coef_swap, reg_ack and scan_out are known, and that a shown coefficient and acknowledged read data are known.
+It holds all four resets low from time 0 for their minimum of 200 ns with every clock running, releases them, and then checks at every clk_tx and clk_reg edge that coef_valid, coef_swap, reg_ack and scan_out are known, and that a shown coefficient and acknowledged read data are known.
 It also reads ID and STATUS through the register port.
 The kit's cell models and the SRAMs' behavioural models are used as shipped.
-The check was seen to fail on a copy of the register port whose reg_ack had no reset value (17 unknown outputs reported), and with the clocks started only at the release of the resets, where the internal resets stay unknown.
+``make test-reset`` runs it in about 3 s, and it needs Yosys with the slang plugin as well as Icarus.
+
+Before the simulation, ``tests/reset/reset_registers.py`` elaborates the RTL in Yosys and lists every register with an asynchronous reset, by the internal reset that clears it.
+The testbench requires each of them to be known after the edges given in the table, and again 1 ns before the release, when the four internal resets must also still be low.
+The counts are those of ``make test-reset`` at commit 272105d, and the bits are the widths of the nets checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers with a reset
+     - Reset
+     - Unknown until
+   * - clk_core, gated clocks included
+     - 196 (2089 bits)
+     - core_rst_n, asserted on clk_core through two stages
+     - the second clk_core edge, 12.5 ns
+   * - clk_tx
+     - 13 (30 bits)
+     - tx_rst_n, asserted on clk_tx through two stages
+     - the second clk_tx edge, 20.8 ns
+   * - clk_obs
+     - 7 (19 bits)
+     - obs_rst_n, asserted at once
+     - the first clk_obs edge, 8.3 ns
+   * - clk_reg
+     - 6 (40 bits)
+     - reg_rst_n, asserted at once
+     - the first clk_reg edge, 12.5 ns
+
+core_rst_n and tx_rst_n are unknown until the second edge of their clock, because their synchronizers take the pin through both stages.
+A register behind them keeps its unknown start value until then, unless it loads a known value on the first edge regardless of the reset, as 24 of the clk_core registers and 8 of the clk_tx registers do.
+The obs and reg synchronizers clear their stages as soon as the pin is low.
+The testbench's pins start low without a falling edge, so the simulator clears those stages only at their first clock edge, whereas the flops of the layout clear at once.
+
+While core_rst_n is unknown, Icarus prints two warnings at line 129 of ``rtl/basis_generator.sv`` (value is unhandled for priority or unique case statement), at 4.2 ns and 12.5 ns, which are the first two clk_core edges.
+At each of them the basis generator's sequencing block runs with an unknown reset, takes its clocked branch, and finds no case item for its unknown state.
+core_rst_n falls just after the second edge and clears the state.
+The equalizer's state machine does not warn because its case has a default item, and the other case statements of the RTL are not unique.
+The script passes only if the run prints exactly these two warnings and no other.
+
+The warnings are harmless.
+In the layout every register starts with an arbitrary value, and the clk_core registers can act on theirs for at most those two clk_core edges (the clk_tx registers for two clk_tx edges), all of them inside the reset.
+Every register with a reset holds its reset value from 20.8 ns at the latest, 179 ns before the release.
+The outputs come from registers with a reset (coef_valid, coef_swap and a shown coefficient from 20.8 ns, reg_ack and reg_rdata from 12.5 ns), so no output shows the unknown state.
+scan_out is known throughout.
+
+The RTL also contains 345 registers (10437 bits) without a reset.
+107 of them are loaded with known values during the reset from registers with a reset in front of them, such as pipeline stages, the synchronizers into other domains and the coefficient port's words.
+The other 238 are still unknown at the release, and 233 at the end of the test, since the test runs no refit.
+These were counted with a copy of the testbench that is not part of the repository.
+
+You can shorten the reset with ``+reset_ns=N``, for example ``bash tests/reset/run_reset_x.sh +reset_ns=3``.
+That run fails, with registers of every domain unknown after their edges and at the release, and with further warnings until the watchdog ends it.
+The register checks were also seen to fail with a three-stage copy of the reset synchronizer outside the repository (158 clk_core and 2 clk_tx registers unknown after two edges, and a third warning at 20.8 ns), and with every check moved one edge earlier (172 clk_core, 5 clk_tx and every clk_obs and clk_reg register unknown).
+A copy of the basis generator with a default item in its state case fails the warning check, which then sees no warning.
+The output check was seen to fail on a copy of the register port whose reg_ack had no reset value (17 unknown outputs reported), and with the clocks started only at the release of the resets, where the internal resets stay unknown.
 
 Mutants
 -------
