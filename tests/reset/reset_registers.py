@@ -7,13 +7,6 @@ import os
 import subprocess
 import sys
 
-MACROS = [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist",
-]
-
 # Reset nets by domain, the pins only for the asynchronous synchronizers' own stages
 RESETS = {
     "core_rst_n": "core",
@@ -43,8 +36,8 @@ def main():
     sources = design["files"] + ["tests/unit/sg13g2_slgcp_1.sv", "tests/unit/sg13g2_mux2_2.sv"]
     sources += [os.path.join(sram, name) for name in
                 ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]]
-    sources += [os.path.join(sram, macro + ".v") for macro in MACROS]
-    blackboxes = " ".join(f"--blackboxed-module {macro}" for macro in MACROS)
+    sources += [os.path.join(sram, macro + ".v") for macro in design["macros"]]
+    blackboxes = " ".join(f"--blackboxed-module {macro}" for macro in design["macros"])
     netlist = os.path.join(build, "reset_registers.json")
     script = (f"read_slang -DFUNCTIONAL --top {design['top']} {' '.join(sources)} {blackboxes}; "
               f"proc; flatten; opt_clean; write_json {netlist}")
