@@ -43,7 +43,7 @@ def main():
               f"proc; flatten; opt_clean; write_json {netlist}")
     print("reset_registers: elaborating in Yosys")
     with open(os.path.join(build, "reset_registers.log"), "w") as log:
-        result = subprocess.run(["yosys", "-m", "slang", "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT)
+        result = subprocess.run(["yosys", "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         fail(f"yosys, see {build}/reset_registers.log")
     top = json.load(open(netlist))["modules"][design["top"]]
