@@ -36,7 +36,7 @@ CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 SYNTH_KEY := $(call content_key,$(RTL_FILES) flow/config.mk,$(RTL_FILES))
 FLOORPLAN_KEY := $(call content_key,flow/scripts/open_design.tcl flow/scripts/floorplan.tcl flow/scripts/pin_groups.tcl flow/scripts/power_grid.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call content_key,flow/scripts/place.tcl flow/scripts/macro_loads.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl $(CONSTRAINT_FILES),$(FLOORPLAN_KEY))
-CTS_KEY := $(call content_key,flow/scripts/cts_trial.tcl,$(PLACE_KEY))
+CTS_KEY := $(call content_key,flow/scripts/cts_trial.tcl flow/scripts/clock_tools.tcl flow/clock_route.mk,$(PLACE_KEY))
 CLOCK_KEY := $(call content_key,flow/clock_route.mk flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_tools.tcl flow/scripts/report_clocks.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call content_key,flow/route.mk flow/scripts/global_route.tcl flow/scripts/macro_loads.tcl,$(CLOCK_KEY))
 DETAIL_KEY := $(call content_key,flow/scripts/detail_route.tcl,$(ROUTE_KEY))
@@ -77,7 +77,7 @@ define report_clocks
 	done
 endef
 
-.PHONY: synth floorplan place cts-trial cts grt route eco final flow-ci check-floorplan image image-routed power-sources check-power-sources clean-flow
+.PHONY: synth floorplan place cts-trial cts grt route eco final flow-ci check-floorplan check-floorplan-negative image image-routed power-sources check-power-sources clean-flow
 
 synth: $(STAMP_DIR)/synth-$(SYNTH_KEY)
 floorplan: $(STAMP_DIR)/floorplan-$(FLOORPLAN_KEY)
@@ -145,11 +145,23 @@ $(STAMP_DIR)/final-$(FINAL_KEY): $(STAMP_DIR)/eco-$(ECO_KEY)
 	@touch $@
 
 # Continuous integration: through global placement, then the floorplan check
-flow-ci: place check-floorplan
+flow-ci: place check-floorplan check-floorplan-negative
 
 check-floorplan: $(STAMP_DIR)/place-$(PLACE_KEY)
 	openroad -exit -no_init -python flow/check_floorplan.py --settings flow/config.mk \
 	  --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $(FLOW_DIR)/3_place.odb
+
+# Pass only when the floorplan check refuses the PLL clock pins of release 1.0
+check-floorplan-negative: $(STAMP_DIR)/place-$(PLACE_KEY)
+	CASE_INPUT=$(FLOW_DIR)/3_place.odb CASE_OUTPUT=$(FLOW_DIR)/3_place_pins_1_0.odb \
+	  openroad -exit -no_init tests/cases/pll_pins_release_1_0.tcl > $(LOG_DIR)/check_floorplan_negative.log 2>&1
+	@if openroad -exit -no_init -python flow/check_floorplan.py --settings flow/config.mk \
+	  --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $(FLOW_DIR)/3_place_pins_1_0.odb >> $(LOG_DIR)/check_floorplan_negative.log 2>&1; then \
+	  echo "check-floorplan-negative: FAIL, the check passed the pins of release 1.0"; exit 1; fi
+	@grep "^FAIL" $(LOG_DIR)/check_floorplan_negative.log
+	@if [ "$$(grep -c '^FAIL  clk_\(core\|tx\|test\) at x' $(LOG_DIR)/check_floorplan_negative.log)" -ne 3 ]; then \
+	  echo "check-floorplan-negative: FAIL, the check did not name all three PLL clock pins"; exit 1; fi
+	@echo "check-floorplan-negative: PASS, the check refused the pins of release 1.0"
 
 image: $(STAMP_DIR)/place-$(PLACE_KEY)
 	@mkdir -p runs

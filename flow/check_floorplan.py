@@ -14,6 +14,8 @@ MACRO_SPACING = 40.0
 MACRO_CHANNEL = 80.0
 CHAIN_LIMIT = 1000
 CLUSTER_LIMIT = 8
+PLL_CLOCKS = ("clk_core", "clk_tx", "clk_test")
+PLL_PIN_DISTANCE = 50.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SYNCHRONIZER = re.compile(r"(^|[./])(u_[^./]*sync|[^./]*synchronizer|stages)")
 
@@ -192,7 +194,9 @@ def check_pins(block, boxes, keepout):
         (r"^(act_|coef_)", "west", lambda c: near_edge(c[0], die[0]) and c[1] > boxes["act_buffer"][3]),
         (r"^(obs_|clk_obs$)", "south", lambda c: near_edge(c[1], die[1]) and boxes["obs_buffer"][2] < c[0] and c[2] < boxes["profile"][0]),
         (r"^(reg_|clk_reg$)", "east", lambda c: near_edge(c[2], die[2]) and boxes["profile"][3] < c[1] and c[3] < boxes["aligned"][1]),
-        (r"^(clk_|rst_|test_|scan_)", "north", lambda c: near_edge(c[3], die[3]) and boxes["bank1"][2] < c[0] and c[2] < keepout[0]),
+        (r"^clk_(core|tx|test)$", "north PLL",
+         lambda c: near_edge(c[3], die[3]) and 0.0 <= keepout[0] - c[2] <= PLL_PIN_DISTANCE),
+        (r"^(rst_|test_|scan_)", "north", lambda c: near_edge(c[3], die[3]) and boxes["bank1"][2] < c[0] and c[2] < keepout[0]),
     ]
     misplaced = {}
     counts = {}
@@ -210,10 +214,18 @@ def check_pins(block, boxes, keepout):
                 break
         else:
             misplaced.setdefault("none", []).append(name)
-    for edge in ("west", "south", "east", "north"):
+    for edge in ("west", "south", "east", "north PLL", "north"):
         wrong = misplaced.get(edge, [])
         check(not wrong, f"{counts.get(edge, 0)} pins on the {edge} edge in their range" + (f", misplaced {wrong[:5]}" if wrong else ""))
     check("none" not in misplaced, "every port belongs to a group")
+    for name in PLL_CLOCKS:
+        bterm = block.findBTerm(name)
+        if bterm is None:
+            check(False, f"{name} exists")
+            continue
+        box = microns(block, bterm.getBBox())
+        check(0.0 <= keepout[0] - box[2] <= PLL_PIN_DISTANCE,
+              f"{name} at x {box[0]:.2f} um, {keepout[0] - box[2]:.2f} um west of the keep-out halo (at most {PLL_PIN_DISTANCE:.0f})")
 
 
 def near_edge(value, edge):
@@ -263,11 +275,19 @@ def scan_loads(net):
 
 def check_chains(block):
     print("Scan chains")
-    scan_enable = block.findBTerm("scan_en").getNet()
-    stitched = [term for term in scan_enable.getITerms() if term.getMTerm().getName() == "SCE"]
-    if not stitched:
-        print("note  chains are not stitched yet")
-        return
+    # Follow the repair buffers from scan_en to the scan enables
+    stitched = []
+    pending = [block.findBTerm("scan_en").getNet()]
+    while pending:
+        current = pending.pop()
+        for term in current.getITerms():
+            if term.getMTerm().getName() == "SCE":
+                stitched.append(term)
+            elif term.isInputSignal() and term.getInst().getMaster().getName().startswith("sg13g2_buf"):
+                output = term.getInst().findITerm("X")
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+    check(bool(stitched), f"scan_en reaches {len(stitched)} scan enables")
     cache = {}
     seen = 0
     for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):

@@ -71,6 +71,10 @@ export MACRO_CHANNEL = 80
 export ROW_HALO_Y = 2.8
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
+# PLL clock pins lie within this distance of the keep-out halo
+export PLL_PIN_SPAN = 40
+# Clock muxes stand this far inside the core from their ports
+export CLOCK_MUX_INSET = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export BLOCKED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5

@@ -15,7 +15,19 @@ proc macro_box {path} {
 set die_box [$block getDieArea]
 set die_x1 [expr {double([$die_box xMax]) / $dbu}]
 set die_y1 [expr {double([$die_box yMax]) / $dbu}]
-set pll_x [expr {double([[[lindex [$block getBlockages] 0] getBBox] xMin]) / $dbu}]
+
+# Find the PLL keep-out's west edge, halo included
+# The keep-out is the only placement blockage that reaches the die's north edge.
+set pll_x ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMax] == [$die_box yMax]} {
+    set pll_x [expr {double([$box xMin]) / $dbu}]
+  }
+}
+if {$pll_x eq ""} {
+  error "no keep-out on the north edge"
+}
 set act_buffer_box [macro_box u_capture/u_act_buffer/u_macro]
 set obs_buffer_box [macro_box u_capture/u_obs_buffer/u_macro]
 set bank0_box [macro_box u_solver/u_bank0/u_macro]
@@ -28,6 +40,7 @@ set west_pins {}
 set south_pins {}
 set east_pins {}
 set north_pins {}
+set pll_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -35,7 +48,8 @@ foreach bterm [$block getBTerms] {
     {^(act_|coef_)} { lappend west_pins $name }
     {^(obs_|clk_obs$)} { lappend south_pins $name }
     {^(reg_|clk_reg$)} { lappend east_pins $name }
-    {^(clk_|rst_|test_|scan_)} { lappend north_pins $name }
+    {^clk_(core|tx|test)$} { lappend pll_pins $name }
+    {^(rst_|test_|scan_)} { lappend north_pins $name }
     default { error "port $name has no edge" }
   }
 }
@@ -52,6 +66,11 @@ set_io_pin_constraint -pin_names $south_pins \
 set_io_pin_constraint -pin_names $east_pins \
   -region [format "right:%.2f-%.2f" [expr {[lindex $profile_box 3] + 10}] [expr {[lindex $aligned_box 1] - 10}]]
 
-# Clocks, resets and test pins in the north gap between u_bank1 and the keep-out
+# PLL clocks on the north edge beside the keep-out
+# The PLL sits in the keep-out, so its outputs enter the block within the last 40 um before the halo.
+set_io_pin_constraint -pin_names $pll_pins \
+  -region [format "top:%.2f-%.2f" [expr {$pll_x - $::env(PLL_PIN_SPAN)}] [expr {$pll_x - 2}]]
+
+# Resets and test pins in the rest of the north gap between u_bank1 and the keep-out
 set_io_pin_constraint -pin_names $north_pins \
-  -region [format "top:%.2f-%.2f" [expr {[lindex $bank1_box 2] + 10}] [expr {$pll_x - 10}]]
+  -region [format "top:%.2f-%.2f" [expr {[lindex $bank1_box 2] + 10}] [expr {$pll_x - $::env(PLL_PIN_SPAN) - 10}]]

@@ -14,6 +14,37 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/scripts/pin_groups.tcl
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks
 
+# Put each clock mux at its clock's entry
+# The muxes stand just inside their ports and are fixed, so that in both modes the tree of each domain starts at the entry and the long wire to the loads is the tree's own trunk, buffered and balanced with it. Left to the placer, the core mux sat at the die's centre behind 900 um of port wire.
+proc place_at_port {inst_name port_name rows_in} {
+  global block dbu
+  set inst [$block findInst $inst_name]
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set core [$block getCoreArea]
+  set inset [expr {round($::env(CLOCK_MUX_INSET) * $dbu)}]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {$y + ($y > ([$core yMin] + [$core yMax]) / 2 ? -1 : 1) * $rows_in * $row_height}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$y < [$row_box yMin] || $y >= [$row_box yMax] || $x < [$row_box xMin] || $x >= [$row_box xMax]} continue
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    puts [format "Clock mux %s fixed at (%.2f, %.2f) um beside %s" $inst_name \
+      [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}] $port_name]
+    return
+  }
+  error "no row under $port_name for $inst_name"
+}
+# The core and tx muxes share the PLL entry, so the tx mux takes the next row in.
+foreach {domain port_name rows_in} {core clk_core 0 tx clk_tx 1 obs clk_obs 0 reg clk_reg 0} {
+  place_at_port u_clocks.u_${domain}_mux.u_cell $port_name $rows_in
+}
+
 # Place again with the pins fixed
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 write_db $::env(FLOW_DIR)/3_1_global_place.odb
