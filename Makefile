@@ -182,12 +182,14 @@ print-%:
 	@echo '$($*)'
 
 # Own sign-off checks
-# The stamp is keyed on the scripts' content but only on the size and time of the database and SPEF, because hashing those would slow every make call.
+# The clock checks read the sign-off command's extraction of each corner from CHECK_SIGNOFF/parasitics, which make signoff writes first.
+# The stamp is keyed on the scripts' content but only on the size and time of the database and SPEF files, because hashing those would slow every make call.
 CHECK_DB ?= $(FLOW_DIR)/6_final.odb
-CHECK_SPEF ?= $(FLOW_DIR)/6_final.spef
+CHECK_SIGNOFF ?= build/signoff/nahanni_dpd
 CHECK_DIR := $(FLOW_DIR)/checks
 CHECK_FILES := $(sort $(wildcard flow/checks/*)) flow/scripts/open_design.tcl flow/scripts/clock_tools.tcl $(CONSTRAINT_FILES)
-CHECK_KEY := $(call content_key,$(CHECK_FILES),$(CHECKS) $(CHECK_CORNERS) $(shell stat -c '%n %s %Y' $(CHECK_DB) $(CHECK_SPEF) 2>/dev/null))
+CHECK_PARASITICS := $(sort $(wildcard $(CHECK_SIGNOFF)/parasitics/*.spef)) $(CHECK_SPEF)
+CHECK_KEY := $(call content_key,$(CHECK_FILES),$(CHECKS) $(CHECK_CORNERS) $(CHECK_SIGNOFF) $(shell stat -c '%n %s %Y' $(CHECK_DB) $(CHECK_PARASITICS) 2>/dev/null))
 CHECK_STAGE := $(if $(filter file,$(origin CHECK_DB)),$(STAMP_DIR)/final-$(FINAL_KEY))
 
 .PHONY: signoff-own test-checks
@@ -195,18 +197,18 @@ CHECK_STAGE := $(if $(filter file,$(origin CHECK_DB)),$(STAMP_DIR)/final-$(FINAL
 signoff-own: $(STAMP_DIR)/signoff_own-$(CHECK_KEY)
 
 $(STAMP_DIR)/signoff_own-$(CHECK_KEY): $(CHECK_STAGE)
-	$(call run_stage,signoff_own,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECK_DIR) bash flow/checks/signoff_own.sh)
+	$(call run_stage,signoff_own,CHECK_DB=$(CHECK_DB) CHECK_SIGNOFF=$(CHECK_SIGNOFF) CHECK_OUT=$(CHECK_DIR) bash flow/checks/signoff_own.sh)
 	@cat $(CHECK_DIR)/summary.txt
 	@touch $@
 
-# clk_core/clk_tx alignment window at the pins, from the final database, one session a corner
+# clk_core/clk_tx alignment window at the pins, from the final database and the sign-off extraction, one session a corner
 ALIGNMENT_REPORT := $(CHECK_DIR)/alignment_window.txt
 .PHONY: alignment-window
 alignment-window: $(CHECK_STAGE)
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(ALIGNMENT_REPORT)
 	@for corner in slow typ fast; do \
-	  status=0; CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=func CHECK_CORNER=$$corner \
+	  status=0; CHECK_DB=$(CHECK_DB) CHECK_SIGNOFF=$(CHECK_SIGNOFF) CHECK_MODE=func CHECK_CORNER=$$corner \
 	    openroad -exit -no_init -threads 4 flow/scripts/alignment_window.tcl > $(CHECK_DIR)/alignment_$$corner.log 2>&1 || status=1; \
 	  grep '^alignment' $(CHECK_DIR)/alignment_$$corner.log | tee -a $(ALIGNMENT_REPORT) || true; \
 	  if [ $$status -ne 0 ] || ! grep -q "^alignment $$corner: PASS" $(CHECK_DIR)/alignment_$$corner.log; then \
@@ -282,7 +284,7 @@ SIGNOFF_OUT := build/signoff/nahanni_dpd
 signoff: final check-power-sources views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-own CHECK_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory test-scan || status=1; \
 	$(MAKE) --no-print-directory test-reset || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \

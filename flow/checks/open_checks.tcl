@@ -5,13 +5,30 @@ if {![info exists ::checks_open]} {
   set mode $::env(CHECK_MODE)
   set ::check_failures {}
 
+  # Choose the parasitics of this corner
+  # The sign-off command writes one extraction a corner, named after the kit corner of the standard-cell Liberty (slow_1p08V_125C.spef).
+  # CHECK_SPEF overrides it with one file for every corner, or with a placement estimate when empty, for the small cases that have no sign-off output.
+  if {[info exists ::env(CHECK_SPEF)]} {
+    set spef $::env(CHECK_SPEF)
+  } else {
+    set library [file tail [lindex $::env([string toupper $corner]_LIB_FILES) 0]]
+    if {![regexp {^sg13g2_stdcell_(.+)\.lib$} $library -> kit_corner]} {
+      puts "checks $mode $corner: FAIL (no kit corner in the Liberty name $library)"
+      exit 1
+    }
+    if {![info exists ::env(CHECK_SIGNOFF)] || $::env(CHECK_SIGNOFF) eq ""} {
+      puts "checks $mode $corner: FAIL (neither CHECK_SIGNOFF nor CHECK_SPEF names the parasitics)"
+      exit 1
+    }
+    set spef [file join $::env(CHECK_SIGNOFF) parasitics $kit_corner.spef]
+  }
+
   # Refuse missing inputs
   # A missing database or SPEF must end the session, because the checks below would otherwise measure nothing and pass.
   if {![file readable $::env(CHECK_DB)]} {
     puts "checks $mode $corner: FAIL (no database at $::env(CHECK_DB))"
     exit 1
   }
-  set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
   if {$spef ne "" && ![file readable $spef]} {
     puts "checks $mode $corner: FAIL (no SPEF at $spef)"
     exit 1

@@ -3,7 +3,7 @@
 
 set -uo pipefail
 database=${CHECK_DB:-build/flow/6_final.odb}
-spef=${CHECK_SPEF-build/flow/6_final.spef}
+signoff_out=${CHECK_SIGNOFF:-build/signoff/nahanni_dpd}
 out=${CHECK_OUT:-build/flow/checks}
 corners=${CHECK_CORNERS:-slow typ fast}
 checks=${CHECKS:-clock_tree clock_match hold_buffers utilization clock_slew}
@@ -13,7 +13,16 @@ hold_corner=${HOLD_CORNER:-fast}
 script_dir=$(dirname "$0")
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/summary.txt "$out"/hold_paths_*.txt "$out"/hold_buffers.rst
-echo "Checks on $database, parasitics from ${spef:-a placement estimate}, corners $corners"
+
+# Choose the parasitics
+# The sessions read the sign-off command's extraction of their corner, and CHECK_SPEF, when set, replaces it at every corner.
+if [ -n "${CHECK_SPEF+set}" ]; then
+  parasitics=(CHECK_SPEF="$CHECK_SPEF")
+  echo "Checks on $database, parasitics from ${CHECK_SPEF:-a placement estimate} at every corner, corners $corners"
+else
+  parasitics=(CHECK_SIGNOFF="$signoff_out")
+  echo "Checks on $database, parasitics from the sign-off extraction of each corner in $signoff_out/parasitics, corners $corners"
+fi
 
 selected() {
   [[ " $checks " == *" $1 "* ]]
@@ -42,8 +51,8 @@ for mode in func shift; do
     log=$out/session_${mode}_${corner}.log
     echo "[checks] $mode $corner: $session_checks"
     start=$(date +%s)
-    CHECK_DB=$database CHECK_SPEF=$spef CHECK_MODE=$mode CHECK_CORNER=$corner CLOCK_CHECKS=$session_checks \
-      HOLD_PATHS=$out/hold_paths_$mode.txt \
+    env CHECK_DB="$database" "${parasitics[@]}" CHECK_MODE=$mode CHECK_CORNER=$corner "CLOCK_CHECKS=$session_checks" \
+      HOLD_PATHS="$out/hold_paths_$mode.txt" \
       timeout "$time_limit" openroad -exit -no_init -threads "$threads" "$script_dir/clock_session.tcl" > "$log" 2>&1
     status=$?
     echo "[checks] $mode $corner done in $(( $(date +%s) - start )) s, exit $status"

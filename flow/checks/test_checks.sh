@@ -18,7 +18,19 @@ if ! CASE_DIR=$out/cases openroad -exit -no_init "$cases/build_case.tcl" > "$out
   exit 1
 fi
 export FUNC_SDC=$cases/func.sdc SHIFT_SDC=$cases/shift.sdc
+unset CHECK_SPEF CHECK_SIGNOFF
 printf 'not a database\n' > "$out/cases/broken.odb"
+
+# Lay out sign-off parasitics folders
+# Each corner's file takes the kit corner of its standard-cell Liberty, as the sign-off command names it, and the partial folder lacks the fast corner.
+mkdir -p "$out/cases/signoff/parasitics" "$out/cases/signoff_partial/parasitics"
+for corner in slow typ fast; do
+  variable=${corner^^}_LIB_FILES
+  library=$(basename "${!variable%% *}")
+  kit_corner=${library#sg13g2_stdcell_}
+  cp "$out/cases/good.spef" "$out/cases/signoff/parasitics/${kit_corner%.lib}.spef"
+  [ $corner = fast ] || cp "$out/cases/good.spef" "$out/cases/signoff_partial/parasitics/${kit_corner%.lib}.spef"
+done
 
 # Run one case and compare every check's verdict
 # A case passes only when the run's exit and each selected check's last line agree with the expected verdict.
@@ -48,12 +60,24 @@ run_case() {
   done
 }
 
+# Require a failing case to name its cause
+expect_reason() {
+  local name=$1 pattern=$2
+  if grep -hqE "$pattern" "$out/$name"/*.log 2>/dev/null; then
+    echo "[test-checks] $name: failed for the expected reason"
+  else
+    echo "[test-checks] $name: no line matches \"$pattern\""
+    wrong=$((wrong + 1))
+  fi
+}
+
 good=$out/cases/good.odb
 
 # Cases that must pass
 run_case good_estimate PASS "$all" CHECK_DB=$good CHECK_SPEF=
 run_case good_spef PASS "clock_tree clock_match" CHECK_DB=$good CHECK_SPEF=$out/cases/good.spef CHECK_CORNERS=slow
 run_case slew_within_limit PASS clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=fast CASE_CLOCK_TRANSITION=1.0
+run_case signoff_parasitics PASS "clock_tree clock_match clock_slew" CHECK_DB=$good CHECK_SIGNOFF=$out/cases/signoff
 
 # Cases that must fail
 run_case skew_limit FAIL clock_tree CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CLOCK_SKEW_LIMIT=0.01
@@ -68,6 +92,8 @@ run_case utilization_limit FAIL utilization CHECK_DB=$good UTILIZATION_LIMIT=20
 run_case slew_over_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_CLOCK_TRANSITION=0.02
 run_case missing_database FAIL "$all" CHECK_DB=$out/cases/none.odb CHECK_SPEF= CHECK_CORNERS=slow
 run_case missing_spef FAIL clock_tree CHECK_DB=$good CHECK_SPEF=$out/cases/none.spef CHECK_CORNERS=slow
+run_case missing_signoff_spef FAIL "clock_tree clock_slew" CHECK_DB=$good CHECK_SIGNOFF=$out/cases/signoff_partial
+expect_reason missing_signoff_spef "no SPEF at .*signoff_partial/parasitics/fast_1p32V_m40C.spef"
 run_case broken_database FAIL "$all" CHECK_DB=$out/cases/broken.odb CHECK_SPEF= CHECK_CORNERS=slow
 
 if [ $wrong -ne 0 ]; then
