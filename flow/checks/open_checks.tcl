@@ -41,12 +41,28 @@ if {![info exists ::checks_open]} {
   source $::env(RC_TCL)
   set block [ord::get_db_block]
 
-  # Record transition limits while the SDC is read
-  # The SDC's own set_max_transition calls are the only source of a clock-path slew limit, so each call is logged before it is passed on.
-  set ::transition_limits {}
+  # Record clock-path transition limits while the SDC is read
+  # The timer gives no read access to a clock's slew limit, so each set_max_transition call is decoded by the timer's own argument parsers, which take clock objects and names alike, before it is passed on.
+  # As in the timer, a -data_path call sets no clock-path limit and a later call replaces an earlier one.
+  set ::clock_slew_limits {}
   rename ::set_max_transition ::checks_set_max_transition
   proc ::set_max_transition {args} {
-    lappend ::transition_limits $args
+    set words $args
+    sta::parse_key_args set_max_transition words keys {} flags {-clock_path -data_path -rise -fall}
+    if {[llength $words] == 2 && ([info exists flags(-clock_path)] || ![info exists flags(-data_path)])} {
+      sta::parse_clk_cell_port_args [lindex $words 1] clocks cells ports
+      set edges {}
+      foreach edge {rise fall} {
+        if {[info exists flags(-$edge)] || (![info exists flags(-rise)] && ![info exists flags(-fall)])} {
+          lappend edges $edge
+        }
+      }
+      foreach clock $clocks {
+        foreach edge $edges {
+          dict set ::clock_slew_limits [get_name $clock] $edge [lindex $words 0]
+        }
+      }
+    }
     uplevel 1 [list ::checks_set_max_transition {*}$args]
   }
   set ::clock_tree_built 1

@@ -77,6 +77,7 @@ good=$out/cases/good.odb
 run_case good_estimate PASS "$all" CHECK_DB=$good CHECK_SPEF=
 run_case good_spef PASS "clock_tree clock_match" CHECK_DB=$good CHECK_SPEF=$out/cases/good.spef CHECK_CORNERS=slow
 run_case slew_within_limit PASS clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=fast CASE_CLOCK_TRANSITION=1.0
+run_case slew_limit_by_name PASS clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_NO_BOUNDARY=1 "CASE_LIMIT_CLOCKS=clk_*"
 run_case signoff_parasitics PASS "clock_tree clock_match clock_slew" CHECK_DB=$good CHECK_SIGNOFF=$out/cases/signoff
 
 # Cases that must fail
@@ -89,7 +90,14 @@ run_case hold_limit FAIL hold_buffers CHECK_DB=$good CHECK_SPEF= HOLD_AREA_LIMIT
 run_case hold_no_session FAIL hold_buffers CHECK_DB=$good CHECK_SPEF=$out/cases/none.spef
 run_case no_keepout FAIL utilization CHECK_DB=$out/cases/no_keepout.odb
 run_case utilization_limit FAIL utilization CHECK_DB=$good UTILIZATION_LIMIT=20
-run_case slew_over_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_CLOCK_TRANSITION=0.02
+run_case slew_over_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_CLOCK_TRANSITION=0.05
+expect_reason slew_over_limit "clk_core has [0-9]+ pin edges over its limit 0.05 ns"
+run_case slew_no_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_NO_BOUNDARY=1
+expect_reason slew_no_limit "clk_test has no clock-path rise transition limit"
+run_case slew_data_path_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_NO_BOUNDARY=1 CASE_DATA_TRANSITION=0.3
+expect_reason slew_data_path_limit "clk_core has no clock-path rise transition limit"
+run_case slew_one_clock_limit FAIL clock_slew CHECK_DB=$good CHECK_SPEF= CHECK_CORNERS=slow CASE_NO_BOUNDARY=1 CASE_LIMIT_CLOCKS=clk_core
+expect_reason slew_one_clock_limit "clk_tx has no clock-path rise transition limit"
 run_case missing_database FAIL "$all" CHECK_DB=$out/cases/none.odb CHECK_SPEF= CHECK_CORNERS=slow
 run_case missing_spef FAIL clock_tree CHECK_DB=$good CHECK_SPEF=$out/cases/none.spef CHECK_CORNERS=slow
 run_case missing_signoff_spef FAIL "clock_tree clock_slew" CHECK_DB=$good CHECK_SIGNOFF=$out/cases/signoff_partial
