@@ -301,7 +301,7 @@ You must deliver a clk_tx rising edge to its pin at the same time as the corresp
 Any offset between the two pins is taken from the slack of the crossing paths, so it must stay inside the window below at every corner.
 
 The window is the smaller of the two slacks on each side, taken from the worst setup and hold slack of the crossing paths in each direction.
-``make alignment-window`` reads them with find_timing_paths from clock to clock, in one OpenROAD session a corner on the final database with its nominal SPEF, and writes them to build/flow/checks/alignment_window.txt (give ``CHECK_DB`` and ``CHECK_SPEF`` to read another database).
+``make alignment-window`` reads them with find_timing_paths from clock to clock, in one OpenROAD session a corner on the final database with the sign-off command's extraction of that corner, and writes them to build/flow/checks/alignment_window.txt (give ``CHECK_DB`` and ``CHECK_SIGNOFF``, the sign-off output folder, to read another build).
 A clk_tx edge that comes late uses up the hold slack of the clk_core to clk_tx paths, and one that comes early uses up the hold slack of the clk_tx to clk_core paths.
 
 .. list-table::
@@ -730,7 +730,7 @@ The model of the QR solver misses its accuracy target on four of eight random dr
    * - IR drop
      - An estimate, static only, with ideal sources at the assumed crossing points and the typical power. Dynamic drop and electromigration were not analysed
    * - Slow and fast parasitics
-     - An estimate, since the sign-off command scales the nominal extraction by 1.12 and 0.88, and the own clock checks and the alignment window use it unscaled
+     - An estimate, since the sign-off command scales the capacitance of the nominal extraction by 1.12 at slow and 0.88 at fast. The own clock checks and the alignment window now read the same scaled files, but the insertion and window tables above are from the unscaled extraction (run record Clock checks on the sign-off parasitics gives both)
    * - RTL against the layout netlist
      - 531 of 37,735 compare points (the multipliers' partial products) rest on 20,000 random cycles, and both comparisons hold scan_en at 0
    * - Scan

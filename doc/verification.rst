@@ -160,7 +160,7 @@ The test has no delays, so it checks the chains' connections and not their shift
 Layout checks of the project
 ----------------------------
 
-``make signoff-own`` measures what the sign-off command does not, on the final database with its extracted parasitics, one corner per OpenROAD session.
+``make signoff-own`` measures what the sign-off command does not, on the final database with the sign-off command's extraction of each corner, one corner per OpenROAD session.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +177,8 @@ Layout checks of the project
      - 8%
    * - Utilization as the floorplan defines it
      - 70% at most, 52% at the floorplan
-   * - Clock-pin slew
-     - judged only if the constraints set a clock transition limit, which they do not
+   * - Clock slew at every pin of each tree (port, muxes, buffers, clock gates, register and memory clock pins), each clock in its mode, every corner
+     - the clock-path limit of set_max_transition in the constraints (0.3 ns), and a clock without one fails
 
 Macro clock pins are reported but left out of the skew, because the memories are clocked early on purpose.
 ``make test-checks`` runs each check on a small netlist in ``tests/cases/clock_checks`` and requires it to pass on good inputs and fail on each bad one.

@@ -106,7 +106,7 @@ A full build to GDS took 10,761 s of stage time on eight threads in the clean si
 `make signoff` rebuilds the block from the checkout to GDS, builds the hand-off views from the final database (`make views`), and then runs, in order:
 
 1. `signoff run signoff/nahanni_dpd.toml` in full: modes func and shift at the slow, typical and fast corners, the six macros, the listed crossings, clk_core and clk_tx as related clocks, the power workload and the IR feed points of signoff/power_sources.toml. The drc check runs the kit's main and wells decks but not its extra rule decks, as a release of a design of over 10,000 cells does, because those run flat on one thread each and took 7,914 s on this die (the layout of commit 6cd9c3c) and 10,810 s on the third pass's layout with other runs sharing the machine. `make signoff-extra-rules` runs them on their own. The drc check notes that density was not checked: the block carries no metal fill, since fill is placed at chip level over the whole die, so the kit's density rules apply to the chip.
-2. `make signoff-own`: what the command does not measure, from the final database with its extracted parasitics, one corner for each OpenROAD session: clock insertion at the latest register (2.7 ns) and skew (0.6 ns) for each clock in both modes at every corner, the clk_core/clk_tx clock match (0.5 ns), hold buffers as a share of standard-cell area (8%), and utilization as the plan defines it. The clock match is judged on every path between the two clocks in both directions, in func mode at every corner, as the gap between the clock arrivals at the launching and the capturing register. The hold buffer check also writes the hand-off report build/flow/checks/hold_buffers.rst, which groups the buffers by the launching and capturing clock of the worst hold path through each of them, in func and in shift at the fast corner. The clock-pin slew check judges only a clock transition limit set by the constraints, and they set none, so it has nothing to judge. Each check fails on a bad case in `make test-checks`, and the run takes 7 to 8 minutes on four threads.
+2. `make signoff-own`: what the command does not measure, from the final database with the command's own extraction of each corner (build/signoff/nahanni_dpd/parasitics), one corner for each OpenROAD session: clock insertion at the latest register (2.7 ns) and skew (0.6 ns) for each clock in both modes at every corner, the clk_core/clk_tx clock match (0.5 ns), hold buffers as a share of standard-cell area (8%), and utilization as the plan defines it. The clock match is judged on every path between the two clocks in both directions, in func mode at every corner, as the gap between the clock arrivals at the launching and the capturing register. The hold buffer check also writes the hand-off report build/flow/checks/hold_buffers.rst, which groups the buffers by the launching and capturing clock of the worst hold path through each of them, in func and in shift at the fast corner. The clock slew check judges every pin of each tree, from the port to the register and memory clock pins, against the clock-path transition limit of the constraints (0.3 ns), and fails a clock that has none. Each check fails on a bad case in `make test-checks`, and the run takes 7 to 8 minutes on four threads.
 3. `make test-scan`: a pattern shifted through all 16 chains of the final netlist (item DR5 of the design review).
 4. `make test-reset`: a four-state Icarus simulation of the RTL in which no control output may be unknown after reset.
 
