@@ -5,13 +5,30 @@ if {![info exists ::checks_open]} {
   set mode $::env(CHECK_MODE)
   set ::check_failures {}
 
+  # Choose the parasitics of this corner
+  # The sign-off command writes one extraction a corner, named after the kit corner of the standard-cell Liberty (slow_1p08V_125C.spef).
+  # CHECK_SPEF overrides it with one file for every corner, or with a placement estimate when empty, for the small cases that have no sign-off output.
+  if {[info exists ::env(CHECK_SPEF)]} {
+    set spef $::env(CHECK_SPEF)
+  } else {
+    set library [file tail [lindex $::env([string toupper $corner]_LIB_FILES) 0]]
+    if {![regexp {^sg13g2_stdcell_(.+)\.lib$} $library -> kit_corner]} {
+      puts "checks $mode $corner: FAIL (no kit corner in the Liberty name $library)"
+      exit 1
+    }
+    if {![info exists ::env(CHECK_SIGNOFF)] || $::env(CHECK_SIGNOFF) eq ""} {
+      puts "checks $mode $corner: FAIL (neither CHECK_SIGNOFF nor CHECK_SPEF names the parasitics)"
+      exit 1
+    }
+    set spef [file join $::env(CHECK_SIGNOFF) parasitics $kit_corner.spef]
+  }
+
   # Refuse missing inputs
   # A missing database or SPEF must end the session, because the checks below would otherwise measure nothing and pass.
   if {![file readable $::env(CHECK_DB)]} {
     puts "checks $mode $corner: FAIL (no database at $::env(CHECK_DB))"
     exit 1
   }
-  set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
   if {$spef ne "" && ![file readable $spef]} {
     puts "checks $mode $corner: FAIL (no SPEF at $spef)"
     exit 1
@@ -24,12 +41,28 @@ if {![info exists ::checks_open]} {
   source $::env(RC_TCL)
   set block [ord::get_db_block]
 
-  # Record transition limits while the SDC is read
-  # The SDC's own set_max_transition calls are the only source of a clock-path slew limit, so each call is logged before it is passed on.
-  set ::transition_limits {}
+  # Record clock-path transition limits while the SDC is read
+  # The timer gives no read access to a clock's slew limit, so each set_max_transition call is decoded by the timer's own argument parsers, which take clock objects and names alike, before it is passed on.
+  # As in the timer, a -data_path call sets no clock-path limit and a later call replaces an earlier one.
+  set ::clock_slew_limits {}
   rename ::set_max_transition ::checks_set_max_transition
   proc ::set_max_transition {args} {
-    lappend ::transition_limits $args
+    set words $args
+    sta::parse_key_args set_max_transition words keys {} flags {-clock_path -data_path -rise -fall}
+    if {[llength $words] == 2 && ([info exists flags(-clock_path)] || ![info exists flags(-data_path)])} {
+      sta::parse_clk_cell_port_args [lindex $words 1] clocks cells ports
+      set edges {}
+      foreach edge {rise fall} {
+        if {[info exists flags(-$edge)] || (![info exists flags(-rise)] && ![info exists flags(-fall)])} {
+          lappend edges $edge
+        }
+      }
+      foreach clock $clocks {
+        foreach edge $edges {
+          dict set ::clock_slew_limits [get_name $clock] $edge [lindex $words 0]
+        }
+      }
+    }
     uplevel 1 [list ::checks_set_max_transition {*}$args]
   }
   set ::clock_tree_built 1
