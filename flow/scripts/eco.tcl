@@ -180,6 +180,9 @@ if {$mode eq "func"} {
 # Repair slew and capacitance again after the final round's hold buffers
 # In the rounds before, delay cells that hold repair put in front of memory inputs drove them over their slew limit (u_solver.u_bank0.u_macro/A_DIN[34], 0.602 ns against 0.595 ns at sign-off, routed run of commit 952aeb3), and the shift round's fanout buffers cost func setup that it does not see.
 if {$final_round} {
+  # Build repair_design's buffer trees from placement estimates
+  # On a fully routed database, repair_timing switches the parasitics source to detailed routing, and repair_design then builds each net's tree from the incremental global routes. Those of untouched nets come from their old guides and can miss a load: net _097637_ reached one of its two loads (RSZ-0074, factor element norm run, whose test clock plan added no buffer to leave a net unrouted).
+  est::set_parasitics_src placement
   repair_design -slew_margin 15 -cap_margin 15
 
   # Repair setup once more after the last buffers
