@@ -91,6 +91,10 @@ export NUM_CORES = 8
 export MEMORY_OUTPUT_BUFFER = sg13g2_buf_2
 export MEMORY_OUTPUT_CAP_LIMIT = 0.064
 
+# Size-1 registers over this load at placement, in pF, become size 2
+# The size-2 scan flop costs 3% more area and halved the slew of a size-1 flop on 133 fF (0.84 to 0.44 ns at slow).
+export REGISTER_DRIVER_LOAD = 0.1
+
 # Clock tree trial
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60

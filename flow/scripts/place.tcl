@@ -81,6 +81,23 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 
+# Size up registers on heavy loads
+# repair_design leaves a size-1 flop on any load under its 0.3 pF limit, and repair_timing sizes only paths under its margin. On release 1.0, u_solver.g_unit[1].u_rotation.operand_b[10] drove 181 fF at a 1.14 ns slew and started the worst setup path at sign-off (+0.189 ns at slow), while the flow's own extraction read it at +0.433 ns, above the final round's margin.
+set scene [sta::find_scene slow]
+set sized_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(sg13g2_s?dfrbpq?)_1$} [[$inst getMaster] getName] -> family]} continue
+  if {[lsearch -exact $::env(DONT_USE_CELLS) ${family}_2] >= 0} continue
+  set output [$inst findITerm Q]
+  if {[$output getNet] eq "NULL"} continue
+  if {[[sta::find_net [[$output getNet] getName]] capacitance $scene max] > $::env(REGISTER_DRIVER_LOAD) * 1e-12} {
+    replace_cell [$inst getName] ${family}_2
+    incr sized_registers
+  }
+}
+puts "Registers over $::env(REGISTER_DRIVER_LOAD) pF resized to size 2: $sized_registers"
+estimate_parasitics -placement
+
 # Legalize
 detailed_placement
 estimate_parasitics -placement
