@@ -91,6 +91,12 @@ export NUM_CORES = 8
 export MEMORY_OUTPUT_BUFFER = sg13g2_buf_2
 export MEMORY_OUTPUT_CAP_LIMIT = 0.064
 
+# Memory inputs over this slew at placement, in ns, are buffered at their pins
+# The kit's memory inputs have a 0.595 ns limit in the slow Liberty. Two thirds of it leave room for routing, for sign-off's 12% more capacitance and for later hold cells in front of the buffer.
+export MEMORY_INPUT_BUFFER = sg13g2_buf_2
+export MEMORY_INPUT_SLEW = 0.4
+export MEMORY_INPUT_SLEW_LIMIT = 0.595
+
 # Size-1 registers over this load at placement, in pF, become size 2
 # The size-2 scan flop costs 3% more area and halved the slew of a size-1 flop on 133 fF (0.84 to 0.44 ns at slow).
 export REGISTER_DRIVER_LOAD = 0.1

@@ -51,6 +51,7 @@ read_sdc $::env([string toupper $mode]_SDC)
 lassign [report_stage 5_3_eco_before_$mode $mode] setup_wns hold_wns
 source flow/scripts/macro_loads.tcl
 report_macro_loads 5_3_eco_before_$mode
+report_macro_input_slews 5_3_eco_before_$mode
 # Every round repairs slew and capacitance on the wires that the round before routed
 remove_fillers
 set before [cell_states]

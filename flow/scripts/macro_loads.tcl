@@ -34,3 +34,37 @@ proc report_macro_loads {stage} {
   puts $channel $summary
   close $channel
 }
+
+# Report the largest slew on any memory input at the slow corner
+proc report_macro_input_slews {stage} {
+  set worst 0.0
+  set worst_pin none
+  set pins 0
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin is_clock]} continue
+      set slew [get_property $pin slew_max]
+      incr pins
+      if {$slew > $::env(MEMORY_INPUT_SLEW_LIMIT)} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "no memory input pin found"
+  }
+  set summary [format "%s memory input slew slow: worst %.3f ns at %s, %d of %d pins over %.3f ns" \
+    $stage $worst $worst_pin $over $pins $::env(MEMORY_INPUT_SLEW_LIMIT)]
+  puts $summary
+  set channel [open $::env(REPORT_DIR)/timing_summary.txt a]
+  puts $channel $summary
+  close $channel
+}

@@ -98,11 +98,46 @@ foreach inst [$block getInsts] {
 puts "Registers over $::env(REGISTER_DRIVER_LOAD) pF resized to size 2: $sized_registers"
 estimate_parasitics -placement
 
+# Buffer memory inputs with little slew margin at their pins
+# repair_design left weak gates on memory enables: a nor2b_1 put 0.787 ns on u_capture.u_act_buffer.u_macro/A_MEN and A_WEN against their 0.595 ns limit on the placed database of the factor element norm run. The memories' Liberty measures slew between 30% and 70%, so a pin reads a third more than its driver's output, which repair_design does not appear to count. One buffer drives the pins that a net has on one memory, from just outside the pin edge. Its input net stays free for hold repair.
+set input_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set memory_box [$inst getBBox]
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin is_clock] || [get_property $pin slew_max] <= $::env(MEMORY_INPUT_SLEW)} continue
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  dict for {net_name iterms} $groups {
+    set x 0.0
+    set pins {}
+    foreach iterm $iterms {
+      set pin_box [$iterm getBBox]
+      set x [expr {$x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu / [llength $iterms]}]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+    if {[$pin_box yMin] - [$memory_box yMin] > [$memory_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$memory_box yMax] / double($dbu) + 4.0}]
+    } else {
+      set y [expr {[$memory_box yMin] / double($dbu) - 8.0}]
+    }
+    puts [format "Memory input %s buffered at %s, slew %.3f ns" $net_name [join $pins " "] [get_property [get_pins [lindex $pins 0]] slew_max]]
+    insert_buffer -buffer_cell $::env(MEMORY_INPUT_BUFFER) -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name memory_input_buffer
+    incr input_buffers
+  }
+}
+puts "Memory input nets buffered at their pins: $input_buffers"
+
 # Legalize
 detailed_placement
 estimate_parasitics -placement
 source flow/scripts/macro_loads.tcl
 report_macro_loads 3_place
+report_macro_input_slews 3_place
 optimize_mirroring
 check_placement -verbose
 global_connect
