@@ -98,8 +98,8 @@ export MEMORY_INPUT_SLEW = 0.4
 export MEMORY_INPUT_SLEW_LIMIT = 0.595
 
 # Size-1 registers over this load at placement, in pF, become size 2
-# The size-2 scan flop costs 3% more area and halved the slew of a size-1 flop on 133 fF (0.84 to 0.44 ns at slow).
-export REGISTER_DRIVER_LOAD = 0.1
+# The size-2 scan flop costs 3% more area and halved the slew of a size-1 flop on 133 fF (0.84 to 0.44 ns at slow). At 0.1 pF the factor element norm netlist kept u_basis.share_multipliers, on 88 fF, at the start of its worst placed path.
+export REGISTER_DRIVER_LOAD = 0.08
 
 # Clock tree trial
 export CTS_CLUSTER_SIZE = 8
