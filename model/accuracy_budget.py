@@ -49,12 +49,22 @@ class Widths:
     rotation: int = 16          # c and s
     root: str = "table"         # "table": seed and one Newton step to Q2.14; "exact": correctly rounded
     align_guard: int = 0        # extra bits of the aligned operands in the vectoring's power
-    factor_norm: str = "row"    # off-diagonal factor operands at the row's norm, or at the element's own ("element")
+    factor_norm: str = "row"    # off-diagonal factor operands at the row's norm, or see FACTOR_NORMS
+    factor_round: str = "floor" # off-diagonal high parts: "floor", "nearest", or "midpoint" in s R only
 
     @property
     def norm_limit(self):
         return self.mantissa - 16
 
+
+# Norm of an off-diagonal factor operand, by factor_norm: "row", the row's; "element", the element's own;
+# "order", the least in the row over its term order's columns (ORDER_GROUPS); "higher", that for the cubic and
+# quintic columns and the row's for the rest; "nonlinear", the least over the row's columns 3 to 15 for those and
+# the row's for the rest; "even" and "quarter", the element's own with its excess over the row's taken down to a
+# multiple of 2 or 4
+FACTOR_NORMS = ("row", "element", "order", "higher", "nonlinear", "even", "quarter")
+ORDER_GROUPS = ((0, 1, 2, 16), (3, 4, 5, 9, 10, 11, 13, 14), (6, 7, 8, 12, 15))
+ORDER_OF = {column: group for group, columns in enumerate(ORDER_GROUPS) for column in columns}
 
 NOMINAL = Widths()
 PROPOSED = Widths(factor_norm="element")
@@ -99,6 +109,37 @@ class Fold:
         if drop <= 0:
             return shifted << -drop, 0
         return shifted >> drop, shifted & ((1 << drop) - 1)
+
+    def split_part(self, mantissa, norm):
+        """High and low parts of an off-diagonal factor element, rounded as factor_round says."""
+        high, low = self.split(mantissa, norm)
+        drop = self.w.mantissa - self.w.factor_operand
+        if self.w.factor_round != "nearest" or drop <= 0:
+            return high, low
+        if low >= 1 << (drop - 1) and high < (1 << (self.w.factor_operand - 1)) - 1:
+            return high + 1, low - (1 << drop)
+        return high, low
+
+    def part_norm(self, norms, k, j, factor_norm):
+        """Norm at which off-diagonal element (k, j) gives its operands, from the row's norms before the fold."""
+        mode = self.w.factor_norm
+        if mode == "row":
+            return factor_norm
+        if mode in ("order", "higher", "nonlinear"):
+            group = ORDER_OF[j]
+            if mode != "order" and group == 0:
+                return factor_norm
+            if mode == "nonlinear":
+                columns = [column for column in range(k + 1, solver.COLUMNS) if ORDER_OF[column] != 0]
+            else:
+                columns = [column for column in ORDER_GROUPS[group] if column > k]
+            return min(norms[column] for column in columns)
+        own = norms[j]
+        if mode == "even":
+            return factor_norm + ((own - factor_norm) & ~1)
+        if mode == "quarter":
+            return factor_norm + ((own - factor_norm) & ~3)
+        return own
 
     def combine(self, p, p_exponent, p_fraction, q, q_exponent, q_fraction, exponent):
         """Align two product sums, value v * 2^(exponent - fraction), to a mantissa at exponent."""
@@ -173,13 +214,14 @@ class Fold:
             diag = self.combine((c * diag_high << high_up) + (diag_low << low_up), factor_exponent, factor_fraction,
                                 s_i * x_i + s_q * x_q, element_exponent + s_exponent, row_fraction, new_exponent)
             new_norm = self.element_norm(diag, 0)
+            norms = [self.element_norm(*element) for element in self.element[k]]
 
             for j in range(k + 1, columns):
                 part_i, part_q = self.element[k][j]
-                part_norm = self.element_norm(part_i, part_q) if w.factor_norm == "element" else factor_norm
+                part_norm = self.part_norm(norms, k, j, factor_norm)
                 part_exponent = self.exponent[k] - part_norm
-                high_i, low_i = self.split(part_i, part_norm)
-                high_q, low_q = self.split(part_q, part_norm)
+                high_i, low_i = self.split_part(part_i, part_norm)
+                high_q, low_q = self.split_part(part_q, part_norm)
                 a_i = self.operand(mantissa[j][0], norm[j])
                 a_q = self.operand(mantissa[j][1], norm[j])
                 row_exponent = exponent[j] - norm[j]
@@ -193,10 +235,17 @@ class Fold:
 
                 row_result = max(row_exponent, factor_exponent + s_exponent + 1) + 1
                 rotate_exponent = part_exponent + s_exponent
-                rotated_i = self.combine(s_q * high_q - s_i * high_i, rotate_exponent, high_fraction,
-                                         c * a_i, row_exponent, row_fraction, row_result)
-                rotated_q = self.combine(-(s_i * high_q + s_q * high_i), rotate_exponent, high_fraction,
-                                         c * a_q, row_exponent, row_fraction, row_result)
+                if w.factor_round == "midpoint":
+                    # Half an LSB above the floor, one more fraction bit
+                    rotated_i = self.combine(s_q * (2 * high_q + 1) - s_i * (2 * high_i + 1), rotate_exponent,
+                                             high_fraction + 1, c * a_i, row_exponent, row_fraction, row_result)
+                    rotated_q = self.combine(-(s_i * (2 * high_q + 1) + s_q * (2 * high_i + 1)), rotate_exponent,
+                                             high_fraction + 1, c * a_q, row_exponent, row_fraction, row_result)
+                else:
+                    rotated_i = self.combine(s_q * high_q - s_i * high_i, rotate_exponent, high_fraction,
+                                             c * a_i, row_exponent, row_fraction, row_result)
+                    rotated_q = self.combine(-(s_i * high_q + s_q * high_i), rotate_exponent, high_fraction,
+                                             c * a_q, row_exponent, row_fraction, row_result)
                 mantissa[j] = (rotated_i, rotated_q)
                 exponent[j] = row_result
                 norm[j] = self.element_norm(rotated_i, rotated_q)
