@@ -163,6 +163,15 @@ check-floorplan-negative: $(STAMP_DIR)/place-$(PLACE_KEY)
 	  echo "check-floorplan-negative: FAIL, the check did not name all three PLL clock pins"; exit 1; fi
 	@echo "check-floorplan-negative: PASS, the check refused the pins of release 1.0"
 
+# Synthesized area by class and unit, and the starting utilization it gives in the frozen outline
+# 3,814,927 um2 is the core less the keep-out of the 2307.36 x 1776.60 um die, as the floorplan stage measures it.
+# A hierarchical run (FLOW_DIR=build/hier SYNTH_HIERARCHICAL=1, SYNTH_AREA_ARGS="--hierarchical --total u_solver") also splits logic by unit.
+SYNTH_AREA_CORE ?= 3814927
+SYNTH_AREA_ARGS ?=
+.PHONY: synth-area
+synth-area: $(STAMP_DIR)/synth-$(SYNTH_KEY)
+	$(PYTHON_EXE) flow/synth_area.py $(SYNTH_NETLIST) --liberty $(LIB_FILES) --core $(SYNTH_AREA_CORE) $(SYNTH_AREA_ARGS)
+
 image: $(STAMP_DIR)/place-$(PLACE_KEY)
 	@mkdir -p runs
 	$(PYTHON_EXE) flow/save_image.py $(FLOW_DIR)/3_place.def runs/nahanni_dpd_placed.png
