@@ -17,6 +17,15 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-25-accuracy-candidates
+     - main 7048eee, accuracy-rtl 8368254, accuracy11-nonlinear 7b7eaba
+     - synthesis and floorplan
+     -
+     -
+     -
+     -
+     -
+     - 1,433,525 at the floorplan (nonlinear column norm, 52.60%)
    * - 2026-12-25-release
      - commit 4e98e0b on the clean sign-off's database
      - sign-off with --release (SIGNOFF PASS)

@@ -1,0 +1,364 @@
+Accuracy fix candidates and the block's area
+============================================
+
+The fixed-point solve misses the -40 dB coefficient error target on four of the eight extra draws (worst -37.0 dB, seed 6), and the run record Accuracy budget of the fixed-point solve puts the cause in the 16-bit high parts of the factor elements, which the rotation units take at the norm of the whole factor row.
+The fix on branch accuracy-rtl (commit 8368254) takes every off-diagonal element at its own norm and meets the target, but its netlist gives 53.15% at the floorplan of the frozen outline, outside the floorplan check's 52% plus or minus 1.
+This record compares it with cheaper fixes derived from the same budget, and shows where the block's cell area goes.
+Nothing here is merged, and the RTL on main is unchanged.
+
+Candidates
+----------
+
+Every candidate was folded in the parametrized fold of ``model/accuracy_budget.py``, and ``python3 model/accuracy_candidates.py`` (about 25 s on four workers) measures each on the workload case and seeds 1 to 8, with the block's back-substitution and the metric of ``model/accuracy.py``.
+The fold matches ``solver.py`` bit for bit as built and with element norms on every draw, and with the nonlinear column norm against that branch's ``solver.py``.
+You can add a candidate as a Widths entry in CANDIDATES and rerun the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Change to the rotation units
+   * - Element norms
+     - every off-diagonal factor element at its own norm, from a store of 136 four-bit norms (branch accuracy-rtl)
+   * - Nonlinear column norm
+     - one more norm a factor row, the least norm of its nonlinear columns 3 to 15, which those columns use, while the linear columns and the desired column keep the row's norm
+   * - Term order norms
+     - a norm a row for each term order (linear with the desired column, cubic, quintic)
+   * - Element norms, even excess
+     - the element's own norm with its excess over the row's taken down to an even number, a three-bit store
+   * - 18-bit high parts
+     - factor high parts of 18 bits in place of 16, so 16 x 18 multipliers in the rotation and vectoring units
+   * - Rounded high parts
+     - high parts rounded to nearest instead of floored, with a signed low part
+   * - Midpoint high parts in s R
+     - half an LSB added to the floored high part in the products of s with the factor
+   * - Exact reciprocal square root
+     - the rotation norm correctly rounded, the bound of any longer seed table
+
+The factor operands are the only stage of the budget that alone reaches above -40 dB (-34.8 dB on seed 6), and the rows that lose it are those of the linear terms, whose elements towards the cubic and quintic columns lie 38 to 62 dB under the row's largest element.
+A norm for those columns alone recovers nearly all of what element norms recover.
+Rounding and the midpoint remove the floor's bias but not its noise, so they do not help, and making the reciprocal square root exact or the high parts 17 bits wide leaves draws above the target.
+
+Results
+-------
+
+The accuracy is the coefficient error against a double-precision solve of the same rows on the nine draws, and the mean is that of the nine dB figures.
+Block cells are the standard-cell area after the floorplan stage removes the synthesis buffers and swaps flops for scan flops, which is what the floorplan check's utilization counts.
+The solver is u_solver with everything below it, on the same terms, from a hierarchical synthesis.
+Estimates are marked, and the figures without a mark come from synthesis of the candidate's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Worst / mean (dB)
+     - Draws above -40 dB
+     - Solver (um2)
+     - Block cells (um2)
+     - Starting utilization
+     - Within 52% plus or minus 1
+   * - As built (main, RTL of 952aeb3)
+     - -37.0 / -41.3
+     - 4
+     - 870,384
+     - 1,411,915
+     - 52.04%
+     - yes
+   * - Element norms (8368254)
+     - -44.3 / -48.9
+     - 0
+     - 927,780
+     - 1,454,360 (+3.0%)
+     - 53.15%
+     - no
+   * - Nonlinear column norm (7b7eaba)
+     - -42.7 / -47.7
+     - 0
+     - 886,452
+     - 1,433,525 (+1.5%)
+     - 52.60%
+     - yes
+   * - Term order norms
+     - -43.9 / -48.4
+     - 0
+     - main +32,800 (estimate)
+     - estimate 1,444,700
+     - estimate 52.90%
+     - yes (estimate)
+   * - Element norms, even excess
+     - -43.9 / -49.0
+     - 0
+     - main +33,800 (estimate)
+     - estimate 1,445,700
+     - estimate 52.92%
+     - yes (estimate)
+   * - 18-bit high parts
+     - -42.3 / -47.1
+     - 0
+     - main +30,600 at least (estimate)
+     - estimate at least 1,442,500
+     - estimate at least 52.84%
+     - yes (estimate)
+   * - Rounded high parts
+     - -36.4 / -41.1
+     - 6
+     - not synthesized
+     - not synthesized
+     -
+     - misses accuracy
+   * - Midpoint high parts in s R
+     - -33.0 / -40.1
+     - 3
+     - not synthesized
+     - not synthesized
+     -
+     - misses accuracy
+   * - Exact reciprocal square root
+     - -32.9 / -42.1
+     - 2
+     - not synthesized
+     - not synthesized
+     -
+     - misses accuracy
+
+The nonlinear column norm meets the accuracy target with 2.7 dB of margin on its worst draw (seed 4) for half the element norms' area, and it is the only synthesized fix whose starting utilization lies within the floorplan check's band.
+No candidate reaches 52.00% in the frozen outline, which even the frozen netlist exceeds by 0.04 points.
+
+The estimates rest on the synthesized units of main.
+Term order norms add 32 more four-bit norms in the solver, and their context and running minimums in each unit, 176 scan flops in all, to the nonlinear column norm's figure.
+The even excess takes 136 scan flops off the element norms' figure.
+The 18-bit high parts widen the second operand of the eight rotation unit and three vectoring unit multipliers by an eighth, 11 x 22,266 x 2 / 16 = 30,616 um2, and the wider product sums and aligners are not counted.
+
+Starting utilization
+--------------------
+
+The floorplan stage counts standard cells after the scan swap plus the six macros (573,209 um2) over the core less the PLL keep-out, which in the frozen 2307.36 x 1776.60 um outline is 3,814,927 um2.
+The frozen netlist gives (1,411,915 + 573,209) / 3,814,927 = 52.04%, and a candidate scales it by its own cell area.
+For the nonlinear column norm:
+
+::
+
+   52.04% x (1,433,525 + 573,209) / (1,411,915 + 573,209) = 52.04% x 2,006,734 / 1,985,124 = 52.60%
+
+The floorplan stage on each synthesized netlist printed the same figures (``make floorplan``, 10 s each):
+
+::
+
+   main          Utilization 52.04% (cells 1411915 um2, macros 573209 um2, core less keep-out 3814927 um2)
+   accuracy-rtl  Utilization 53.15% (cells 1454360 um2, macros 573209 um2, core less keep-out 3814927 um2)
+   nonlinear     Fixed outline 2307.36 x 1776.60 um, in place of 2319.85 x 1784.50 um at 52%
+                 Utilization 52.60% (cells 1433525 um2, macros 573209 um2, core less keep-out 3814927 um2)
+
+Sized at 52%, the nonlinear column norm's die would be 4,139,772 um2 and the element norms' 4,182,385 um2, both over the die area goal of 4,120,000 um2.
+The largest netlist whose 52% outline keeps within the goal has about 1,423,800 um2 of cells, 11,900 um2 more than the frozen one, so the nonlinear column norm is about 9,700 um2 over it.
+Its RTL keeps the element norms' five-stage pipeline of the norm excess, which the rotation context could supply at each stage now that the norm is fixed for a rotation.
+Taking it out would save 40 scan flops (an estimate of 2,500 um2), which is not enough to close that gap.
+
+Nonlinear column norm RTL
+-------------------------
+
+Branch accuracy11-nonlinear (commit 7b7eaba, from commit 8368254) replaces the 136-entry norm store with a second norm register beside each factor row norm in the solver, committed with it.
+Each rotation unit keeps a running minimum of the written norms of columns 3 to 15, takes the row's nonlinear norm into its vectoring and rotation context with the row norm, and selects it for those columns one cycle ahead of the factor word.
+The element norms' shifts of a' and R' by the excess over the row norm are unchanged.
+The model's solver.py, the parametrized fold and the stored cases follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on commit 7b7eaba
+     - Result
+   * - ``make test``: stored cases, model accuracy, the ten unit benches, reset check
+     - PASS, workload -50.2 dB, worst other draw -42.7 dB (seed 4)
+   * - ``tests/unit/run_qr_solver.sh`` with 1 and 3 units, and with GAPS=30
+     - PASS, 209,691, 106,938 and 72,462 cycles for 448 rows with 1, 2 and 3 units
+   * - The same bench with the element norms' solver.py in place of the branch's
+     - FAIL (coefficients 1 to 5 differ), so the bench sees the change
+   * - ``signoff run ... --only design,bench,coverage -j 4``
+     - PASS, bench 19 of 19, solve 106,938 cycles, 98.9% of lines, 97.7% of branches
+   * - ``python3 model/accuracy_budget.py``
+     - the fold matches solver.py bit for bit on every draw
+
+The branch's documents still describe the element norm store, and signoff/pending there has no row, because 52.60% lies within the check's band.
+
+Where the area goes
+-------------------
+
+``make synth-area`` (flow/synth_area.py) reads the synthesized netlist with the slow Liberty files and gives its area by cell class and by unit, with the floorplan's buffer removal and scan swap applied.
+It reproduces the floorplan stage's 1,411,915 um2 of main to within 97 um2, and it failed as it should on a netlist with an unknown cell and on one with an unparsed instance line.
+A point below is 1% of the core less the keep-out, 38,149 um2.
+
+.. list-table:: Main, flat synthesis, by cell class
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - As synthesized (um2)
+     - At the floorplan (um2)
+     - Points
+   * - Flops (sg13g2_dfrbpq_1), then 11,942 scan flops and 22 synchronizer flops
+     - 11,964
+     - 586,102
+     - 759,443
+     - 19.91
+   * - NAND and NOR
+     - 31,257
+     - 260,203
+     - 260,203
+     - 6.82
+   * - AND-OR and OR-AND
+     - 19,633
+     - 191,337
+     - 191,337
+     - 5.02
+   * - XOR and XNOR (adders and multiplier trees)
+     - 8,353
+     - 121,245
+     - 121,245
+     - 3.18
+   * - Inverters
+     - 8,396
+     - 52,463
+     - 52,463
+     - 1.38
+   * - Muxes
+     - 676
+     - 12,274
+     - 12,274
+     - 0.32
+   * - AND and OR
+     - 1,102
+     - 10,859
+     - 10,859
+     - 0.28
+   * - Clock gates
+     - 129
+     - 3,979
+     - 3,979
+     - 0.10
+   * - Ties
+     - 2
+     - 15
+     - 15
+     - 0.00
+   * - Buffers and delay cells from ABC
+     - 87,004
+     - 957,069
+     - 0
+     - 0
+   * - Total
+     - 168,522
+     - 2,195,547
+     - 1,411,818
+     - 37.01
+
+Flops are 54% of the cell area at the floorplan, and the scan swap alone is 173,341 um2 (4.54 points).
+The synthesis buffers are 44% of the synthesized area, but the floorplan removes all 87,004 of them, so they do not count towards the starting utilization.
+
+The split by unit comes from a hierarchical synthesis of main (``make synth FLOW_DIR=build/hier SYNTH_HIERARCHICAL=1``), which optimizes nothing across unit boundaries and so gives 1,471,079 um2 at the floorplan, 4.2% above the flat netlist.
+
+.. list-table:: Main, hierarchical synthesis, at the floorplan
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Points
+   * - u_solver
+     - 55,465
+     - 870,384
+     - 22.82
+   * - u_solver.g_unit[0].u_rotation
+     - 19,248
+     - 302,532
+     - 7.93
+   * - u_solver.g_unit[1].u_rotation
+     - 19,343
+     - 304,365
+     - 7.98
+   * - u_solver.u_vectoring
+     - 11,120
+     - 142,705
+     - 3.74
+   * - u_solver, own logic (factor row registers, commits, bank ports)
+     - 2,238
+     - 63,005
+     - 1.65
+   * - u_solver.u_back
+     - 3,404
+     - 51,543
+     - 1.35
+   * - u_solver.u_bank0 and u_bank1, wrappers
+     - 112
+     - 6,234
+     - 0.16
+   * - u_align
+     - 21,199
+     - 273,581
+     - 7.17
+   * - u_coef
+     - 8,727
+     - 126,278
+     - 3.31
+   * - u_equalizer
+     - 4,858
+     - 102,759
+     - 2.69
+   * - u_basis
+     - 1,894
+     - 30,833
+     - 0.81
+   * - u_capture
+     - 428
+     - 18,011
+     - 0.47
+   * - u_regport, u_regfile, u_control, u_clocks and top level
+     - 2,619
+     - 49,232
+     - 1.29
+
+The fifteen 16 x 16 multipliers take 22,266 um2 each, 333,990 um2 in all (8.75 points): eight in the rotation units, three in the vectoring unit and four in the correlator.
+The reciprocal square-root table takes 7,424 um2.
+In the flat netlist the rotation units hold 2,463 and 2,453 flops, the equalizer 1,164, the coefficient port 1,108, the vectoring unit 810 and the solver's own registers 799.
+
+Area that can be recovered
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Points
+     - Recoverable without a change of function or timing
+   * - Tie cells: 9,802 flops without a reset tie RESET_B high, and the placement gives every tie input its own cell (10,132 tie-high and 816 tie-low cells in the release placement)
+     - 79,456
+     - 2.08 placed
+     - 69,520 um2 (1.82 points of placed utilization) with ``repair_tie_fanout -max_fanout 8``, about 1,369 cells; ties are placed after the floorplan, so the starting utilization does not change
+   * - Synthesis buffers
+     - 957,069
+     - 25.09
+     - none: the floorplan already removes them
+   * - Duplicated registers
+     - 0
+     - 0
+     - none: no two flops share D, clock and reset; the kept copies of the rotation units' slot selects and shifts are there for fanout
+   * - Constant table logic (reciprocal square-root seeds and cubes)
+     - 7,424
+     - 0.19
+     - none: in a stand-alone Yosys run the table gave 6,625 um2 as written and 6,648 um2 with its 64 unreachable entries left undefined
+   * - Scan swap
+     - 173,341
+     - 4.54
+     - only by leaving flops off the chains, which is a test decision
+
+At the floorplan nothing measurable can be recovered without a change of function or timing, so a fix must pay for its own area or the outline must move.
+The tie sharing only lowers the placed utilization, and it has not been run.
+
+Not run
+-------
+
+No candidate was placed, routed or timed, so the timing of the nonlinear column norm's new select into part_shift is not known.
+The check-floorplan target needs a placed database and was not run on any candidate.
+The estimated candidates have no RTL, and the rounded, midpoint and exact-root candidates were not costed, because they miss the accuracy target.
+The rtl, mutants and size checks of the sign-off command were not run on commit 7b7eaba.
+``repair_tie_fanout -max_fanout 8`` was not tried in placement.
