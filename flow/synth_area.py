@@ -4,8 +4,9 @@
 import argparse
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import defaultdict
 
+# Flops that the floorplan leaves off the chains, and the scan flop it swaps in for the rest
 SYNCHRONIZER = re.compile(r"(^|[./])(u_[^./]*sync|[^./]*synchronizer|stages)")
 SCAN_SWAP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1"}
 

@@ -37,7 +37,7 @@ You can add a candidate as a Widths entry in CANDIDATES and rerun the script.
 
 The factor operands are the only stage of the budget that alone reaches above -40 dB (-34.8 dB on seed 6), and the rows that lose it are those of the linear terms, whose elements towards the cubic and quintic columns lie 38 to 62 dB under the row's largest element.
 A norm for those columns alone recovers nearly all of what element norms recover.
-Rounding and the midpoint remove the floor's bias but not its noise, so they do not help, and making the reciprocal square root exact or the high parts 17 bits wide leaves draws above the target.
+Rounding and the midpoint only remove the floor's bias, and their worst draws get no better, and making the reciprocal square root exact or the high parts 17 bits wide leaves draws above the target.
 
 Results
 -------
@@ -71,24 +71,24 @@ Estimates are marked, and the figures without a mark come from synthesis of the 
      - 1,454,360 (+3.0%)
      - 53.15%
      - no
-   * - Nonlinear column norm (7b7eaba)
+   * - Nonlinear column norm (5914154)
      - -42.7 / -47.7
      - 0
-     - 886,452
-     - 1,433,525 (+1.5%)
-     - 52.60%
+     - 883,983
+     - 1,419,969 (+0.6%)
+     - 52.25%
      - yes
    * - Term order norms
      - -43.9 / -48.4
      - 0
-     - main +32,800 (estimate)
-     - estimate 1,444,700
-     - estimate 52.90%
+     - main +24,800 (estimate)
+     - estimate 1,431,100
+     - estimate 52.54%
      - yes (estimate)
    * - Element norms, even excess
      - -43.9 / -49.0
      - 0
-     - main +33,800 (estimate)
+     - main +48,800 (estimate)
      - estimate 1,445,700
      - estimate 52.92%
      - yes (estimate)
@@ -121,11 +121,15 @@ Estimates are marked, and the figures without a mark come from synthesis of the 
      -
      - misses accuracy
 
-The nonlinear column norm meets the accuracy target with 2.7 dB of margin on its worst draw (seed 4) for half the element norms' area, and it is the only synthesized fix whose starting utilization lies within the floorplan check's band.
+The nonlinear column norm meets the accuracy target with 2.7 dB of margin on its worst draw (seed 4) for a quarter or less of the area that element norms add, and it is the only synthesized fix whose starting utilization lies within the floorplan check's band.
 No candidate reaches 52.00% in the frozen outline, which even the frozen netlist exceeds by 0.04 points.
 
-The estimates rest on the synthesized units of main.
-Term order norms add 32 more four-bit norms in the solver, and their context and running minimums in each unit, 176 scan flops in all, to the nonlinear column norm's figure.
+Small area differences are within the scatter of synthesis.
+Commit 5914154 takes 40 flops (2,540 um2 as scan flops) out of commit 7b7eaba, yet the floorplan's cell area fell by 13,556 um2, from 1,433,525 um2 (52.60%) to 1,419,969 um2, while the hierarchical solver fell by 2,469 um2, from 886,452 um2 to 883,983 um2.
+The solver's growth in the hierarchical runs (+13,599 um2 for the nonlinear column norm, +57,396 um2 for element norms) is the steadier measure of a change's cost.
+
+The estimates rest on the synthesized units of main and on the nonlinear column norm's figure.
+Term order norms add 32 more four-bit norms in the solver, and their context and running minimums in each unit, 176 scan flops in all (11,177 um2), to the nonlinear column norm.
 The even excess takes 136 scan flops off the element norms' figure.
 The 18-bit high parts widen the second operand of the eight rotation unit and three vectoring unit multipliers by an eighth, 11 x 22,266 x 2 / 16 = 30,616 um2, and the wider product sums and aligners are not counted.
 
@@ -138,47 +142,78 @@ For the nonlinear column norm:
 
 ::
 
-   52.04% x (1,433,525 + 573,209) / (1,411,915 + 573,209) = 52.04% x 2,006,734 / 1,985,124 = 52.60%
+   52.04% x (1,419,969 + 573,209) / (1,411,915 + 573,209) = 52.04% x 1,993,178 / 1,985,124 = 52.25%
 
-The floorplan stage on each synthesized netlist printed the same figures (``make floorplan``, 10 s each):
+With the hierarchical solver growth in place of the flat netlist's, it would be 52.04% x (1,411,915 + 13,599 + 573,209) / 1,985,124 = 52.39%.
+The floorplan stage on each synthesized netlist printed the same figures as the arithmetic (``make floorplan``, 10 s each):
 
 ::
 
    main          Utilization 52.04% (cells 1411915 um2, macros 573209 um2, core less keep-out 3814927 um2)
-   accuracy-rtl  Utilization 53.15% (cells 1454360 um2, macros 573209 um2, core less keep-out 3814927 um2)
-   nonlinear     Fixed outline 2307.36 x 1776.60 um, in place of 2319.85 x 1784.50 um at 52%
-                 Utilization 52.60% (cells 1433525 um2, macros 573209 um2, core less keep-out 3814927 um2)
+   accuracy-rtl  Fixed outline 2307.36 x 1776.60 um, in place of 2331.76 x 1793.66 um at 52%
+                 Utilization 53.15% (cells 1454360 um2, macros 573209 um2, core less keep-out 3814927 um2)
+   5914154       Fixed outline 2307.36 x 1776.60 um, in place of 2312.10 x 1778.53 um at 52%
+                 Utilization 52.25% (cells 1419969 um2, macros 573209 um2, core less keep-out 3814927 um2)
 
-Sized at 52%, the nonlinear column norm's die would be 4,139,772 um2 and the element norms' 4,182,385 um2, both over the die area goal of 4,120,000 um2.
-The largest netlist whose 52% outline keeps within the goal has about 1,423,800 um2 of cells, 11,900 um2 more than the frozen one, so the nonlinear column norm is about 9,700 um2 over it.
-Its RTL keeps the element norms' five-stage pipeline of the norm excess, which the rotation context could supply at each stage now that the norm is fixed for a rotation.
-Taking it out would save 40 scan flops (an estimate of 2,500 um2), which is not enough to close that gap.
+Sized at 52%, the element norms' die would be 4,182,385 um2, over the die area goal of 4,120,000 um2, and the nonlinear column norm's 4,112,139 um2, within it.
+The largest netlist whose 52% outline keeps within the goal has about 1,423,800 um2 of cells, 11,900 um2 more than the frozen one.
+The nonlinear column norm's netlist is 3,800 um2 under that, and with the hierarchical growth it would be 1,700 um2 over, so the margin is inside the scatter of synthesis.
+The frozen outline holds it within the check's band in either case.
 
 Nonlinear column norm RTL
 -------------------------
 
-Branch accuracy11-nonlinear (commit 7b7eaba, from commit 8368254) replaces the 136-entry norm store with a second norm register beside each factor row norm in the solver, committed with it.
+Branch accuracy11-nonlinear (from commit 8368254) replaces the 136-entry norm store with a second norm register beside each factor row norm in the solver, committed with it (commit 7b7eaba).
 Each rotation unit keeps a running minimum of the written norms of columns 3 to 15, takes the row's nonlinear norm into its vectoring and rotation context with the row norm, and selects it for those columns one cycle ahead of the factor word.
-The element norms' shifts of a' and R' by the excess over the row norm are unchanged.
-The model's solver.py, the parametrized fold and the stored cases follow it.
+Commit 5914154 then takes the norm's excess over the row norm from the rotation context at the two align slots that shift a' and R' by it, in place of the element norms' five-stage pipeline.
+The model's solver.py, the parametrized fold and the stored cases follow the change.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check on commit 7b7eaba
+   * - Check
      - Result
-   * - ``make test``: stored cases, model accuracy, the ten unit benches, reset check
+   * - ``make test`` on both commits: stored cases, model accuracy, the ten unit benches, reset check
      - PASS, workload -50.2 dB, worst other draw -42.7 dB (seed 4)
-   * - ``tests/unit/run_qr_solver.sh`` with 1 and 3 units, and with GAPS=30
-     - PASS, 209,691, 106,938 and 72,462 cycles for 448 rows with 1, 2 and 3 units
-   * - The same bench with the element norms' solver.py in place of the branch's
+   * - ``tests/unit/run_qr_solver.sh`` with 1, 2 and 3 units on both commits, and with GAPS=30
+     - PASS, 209,691, 106,938 and 72,462 cycles for 448 rows
+   * - The same bench on commit 7b7eaba with the element norms' solver.py in place of the branch's
      - FAIL (coefficients 1 to 5 differ), so the bench sees the change
    * - ``signoff run ... --only design,bench,coverage -j 4``
-     - PASS, bench 19 of 19, solve 106,938 cycles, 98.9% of lines, 97.7% of branches
+     - PASS on both commits, bench 19 of 19, solve 106,938 cycles, 98.9% of lines, 97.7% of branches
    * - ``python3 model/accuracy_budget.py``
      - the fold matches solver.py bit for bit on every draw
+   * - ``make place NUM_CORES=4`` and ``make check-floorplan`` on commit 5914154
+     - func WNS -0.096 ns, TNS -0.313 ns, shift WNS +23.385 ns; 0 failures, utilization 52.25% at the floorplan
 
-The branch's documents still describe the element norm store, and signoff/pending there has no row, because 52.60% lies within the check's band.
+Main was placed in the same way for comparison, with a tie option that turned out to change nothing (below), and gave func WNS -0.120 ns, TNS -0.308 ns and shift WNS +23.516 ns.
+Both worst paths run from u_basis.share_multipliers into a correlator multiplier, as in the placement of the element norms.
+A report script in OpenROAD, which is not part of the flow, gave the worst placed setup slack at the slow corner into the rotation units' registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint registers
+     - Main
+     - 5914154
+   * - operand_b (factor word into the multipliers)
+     - +0.442 ns
+     - +2.317 ns
+   * - factor_shift
+     - +0.218 ns
+     - +0.477 ns
+   * - part_shift
+     -
+     - +3.947 ns
+   * - row_exponent_lead
+     -
+     - +2.618 ns
+   * - nonlinear_value and the nonlinear norm registers
+     -
+     - +2.352 ns
+
+The factor word's path gains because the bank select is registered, as on the element norms' branch.
+The branch's documents still describe the element norm store, and signoff/pending there has no row, because 52.25% lies within the check's band.
 
 Where the area goes
 -------------------
@@ -333,7 +368,7 @@ Area that can be recovered
    * - Tie cells: 9,802 flops without a reset tie RESET_B high, and the placement gives every tie input its own cell (10,132 tie-high and 816 tie-low cells in the release placement)
      - 79,456
      - 2.08 placed
-     - 69,520 um2 (1.82 points of placed utilization) with ``repair_tie_fanout -max_fanout 8``, about 1,369 cells; ties are placed after the floorplan, so the starting utilization does not change
+     - up to 69,520 um2 (1.82 points of placed utilization) if one tie served eight nearby pins, about 1,369 cells; ties are placed after the floorplan, so the starting utilization does not change
    * - Synthesis buffers
      - 957,069
      - 25.09
@@ -352,13 +387,13 @@ Area that can be recovered
      - only by leaving flops off the chains, which is a test decision
 
 At the floorplan nothing measurable can be recovered without a change of function or timing, so a fix must pay for its own area or the outline must move.
-The tie sharing only lowers the placed utilization, and it has not been run.
+The tie sharing only lowers the placed utilization.
+Placement of main with ``repair_tie_fanout -separation 2 -max_fanout 8`` inserted the same 10,132 tie-high and 816 tie-low cells as without the option, so sharing needs a step of its own in flow/scripts/place.tcl, which has not been written.
 
 Not run
 -------
 
-No candidate was placed, routed or timed, so the timing of the nonlinear column norm's new select into part_shift is not known.
-The check-floorplan target needs a placed database and was not run on any candidate.
+No candidate went through the clock tree, routing or sign-off, so the placed slacks above are the only timing figures.
 The estimated candidates have no RTL, and the rounded, midpoint and exact-root candidates were not costed, because they miss the accuracy target.
-The rtl, mutants and size checks of the sign-off command were not run on commit 7b7eaba.
-``repair_tie_fanout -max_fanout 8`` was not tried in placement.
+The rtl, mutants and size checks of the sign-off command were not run on branch accuracy11-nonlinear.
+The hierarchical syntheses serve the split by unit only, and every utilization figure comes from the flat netlist.

@@ -18,14 +18,14 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - DRC
      - Cell area (um2)
    * - 2026-12-25-accuracy-candidates
-     - main 7048eee, accuracy-rtl 8368254, accuracy11-nonlinear 7b7eaba
-     - synthesis and floorplan
+     - commit 5914154 (branch accuracy11-nonlinear); main and accuracy-rtl for comparison
+     - placement
+     - -0.096 / +23.39
+     - -0.313
      -
      -
      -
-     -
-     -
-     - 1,433,525 at the floorplan (nonlinear column norm, 52.60%)
+     - 1,419,969 at the floorplan (52.25%)
    * - 2026-12-25-release
      - commit 4e98e0b on the clean sign-off's database
      - sign-off with --release (SIGNOFF PASS)
