@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Coefficient error of the candidate accuracy fixes
 
+import argparse
 import os
 import sys
 from concurrent.futures import ProcessPoolExecutor
@@ -58,9 +59,15 @@ def measure(seed):
 
 
 def main():
-    print(f"folding {len(CANDIDATES)} candidates on {len(SEEDS)} draws, {WORKERS} workers", flush=True)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seeds", nargs=2, type=int, metavar=("FIRST", "LAST"),
+                        help="further draws to fold in place of the nine of model/accuracy.py")
+    arguments = parser.parse_args()
+    seeds = list(range(arguments.seeds[0], arguments.seeds[1] + 1)) if arguments.seeds else SEEDS
+
+    print(f"folding {len(CANDIDATES)} candidates on {len(seeds)} draws, {WORKERS} workers", flush=True)
     with ProcessPoolExecutor(max_workers=WORKERS) as pool:
-        results = list(pool.map(measure, SEEDS))
+        results = list(pool.map(measure, seeds))
 
     wrong = [label(seed) for seed, _, match in results if not match]
     if wrong:
@@ -69,8 +76,9 @@ def main():
 
     print()
     print("Coefficient error against a double-precision solve of the same rows, dB")
-    print(f"{'candidate':32s}" + "".join(f"{label(seed):>9s}" for seed, _, _ in results)
-          + f"{'worst':>8s}{'mean':>8s}{'above':>7s}")
+    shown = results if len(results) <= 9 else []
+    print(f"{'candidate':32s}" + "".join(f"{label(seed):>9s}" for seed, _, _ in shown)
+          + f"{'worst':>8s}{'mean':>8s}{'median':>8s}{'above':>7s}")
     failed = 0
     for index, (name, _) in enumerate(CANDIDATES):
         values = np.array([errors[index] for _, errors, _ in results])
@@ -79,10 +87,10 @@ def main():
             failed = 1
             continue
         above = int(np.sum(values > TARGET_DB))
-        print(f"{name:32s}" + "".join(f"{value:9.1f}" for value in values)
-              + f"{values.max():8.1f}{values.mean():8.1f}{above:7d}")
+        print(f"{name:32s}" + "".join(f"{value:9.1f}" for value in values[:len(shown)])
+              + f"{values.max():8.1f}{values.mean():8.1f}{np.median(values):8.1f}{above:7d}")
     print()
-    print(f"mean is the mean of the nine dB figures; above counts draws over {TARGET_DB:.0f} dB")
+    print(f"mean and median are those of the {len(results)} dB figures; above counts draws over {TARGET_DB:.0f} dB")
     print("as built and element norms match solver.py bit for bit on every draw")
     return failed
 
