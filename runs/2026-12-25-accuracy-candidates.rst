@@ -124,6 +124,42 @@ Estimates are marked, and the figures without a mark come from synthesis of the 
 The nonlinear column norm meets the accuracy target with 2.7 dB of margin on its worst draw (seed 4) for a quarter or less of the area that element norms add, and it is the only synthesized fix whose starting utilization lies within the floorplan check's band.
 No candidate reaches 52.00% in the frozen outline, which even the frozen netlist exceeds by 0.04 points.
 
+On 60 further draws (``python3 model/accuracy_candidates.py --seeds 9 68``, 150 s on four workers) the margins are thinner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate, seeds 9 to 68
+     - Worst (dB)
+     - Median (dB)
+     - Draws above -40 dB
+   * - As built
+     - -28.9
+     - -41.0
+     - 28
+   * - Element norms
+     - -41.3
+     - -48.0
+     - 0
+   * - Nonlinear column norm
+     - -40.6
+     - -47.5
+     - 0
+   * - Term order norms
+     - -41.0
+     - -47.6
+     - 0
+   * - 18-bit high parts
+     - -41.4
+     - -47.6
+     - 0
+   * - Rounded high parts
+     - -32.5
+     - -42.6
+     - 19
+
+The nonlinear column norm keeps all 69 draws within the target, but its worst is 0.6 dB from it, against 1.3 dB for element norms.
+
 Small area differences are within the scatter of synthesis.
 Commit 5914154 takes 40 flops (2,540 um2 as scan flops) out of commit 7b7eaba, yet the floorplan's cell area fell by 13,556 um2, from 1,433,525 um2 (52.60%) to 1,419,969 um2, while the hierarchical solver fell by 2,469 um2, from 886,452 um2 to 883,983 um2.
 The solver's growth in the hierarchical runs (+13,599 um2 for the nonlinear column norm, +57,396 um2 for element norms) is the steadier measure of a change's cost.
@@ -181,6 +217,8 @@ The model's solver.py, the parametrized fold and the stored cases follow the cha
      - FAIL (coefficients 1 to 5 differ), so the bench sees the change
    * - ``signoff run ... --only design,bench,coverage -j 4``
      - PASS on both commits, bench 19 of 19, solve 106,938 cycles, 98.9% of lines, 97.7% of branches
+   * - ``signoff run ... --only mutants,size,rtl -j 4 -D flow=build/flow -D final=3_place`` on commit 5914154
+     - PASS: 81,476 logic cells against 99,000; 27 of 30 and 18 of 20 mutants caught (survivors 5, 20, 24, 94 and 103); RTL against the placed netlist equal, 537 of 38,165 points on 20,000 random cycles
    * - ``python3 model/accuracy_budget.py``
      - the fold matches solver.py bit for bit on every draw
    * - ``make place NUM_CORES=4`` and ``make check-floorplan`` on commit 5914154
@@ -213,7 +251,8 @@ A report script in OpenROAD, which is not part of the flow, gave the worst place
      - +2.352 ns
 
 The factor word's path gains because the bank select is registered, as on the element norms' branch.
-The branch's documents still describe the element norm store, and signoff/pending there has no row, because 52.25% lies within the check's band.
+Commits e39d76d and 72616fc bring the branch's specification and README to the change.
+Its signoff/pending has no row, because 52.25% lies within the check's band.
 
 Where the area goes
 -------------------
@@ -395,5 +434,5 @@ Not run
 
 No candidate went through the clock tree, routing or sign-off, so the placed slacks above are the only timing figures.
 The estimated candidates have no RTL, and the rounded, midpoint and exact-root candidates were not costed, because they miss the accuracy target.
-The rtl, mutants and size checks of the sign-off command were not run on branch accuracy11-nonlinear.
+Mutant 24 of the draw on commit 5914154 (a clock gate's clock inverted at u_solver.g_factor_row[9].u_norm_gate) survived and has not been examined by hand.
 The hierarchical syntheses serve the split by unit only, and every utilization figure comes from the flat netlist.
