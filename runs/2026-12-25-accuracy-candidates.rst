@@ -226,6 +226,7 @@ The model's solver.py, the parametrized fold and the stored cases follow the cha
 
 Main was placed in the same way for comparison, with a tie option that turned out to change nothing (below), and gave func WNS -0.120 ns, TNS -0.308 ns and shift WNS +23.516 ns.
 Both worst paths run from u_basis.share_multipliers into a correlator multiplier, as in the placement of the element norms.
+Both placements used the flow of commit 7048eee, before commits e8c03df, ce95a86 and 0165d79 sized heavily loaded registers and buffered memory inputs at placement, so their slacks are not those of the current flow.
 A report script in OpenROAD, which is not part of the flow, gave the worst placed setup slack at the slow corner into the rotation units' registers:
 
 .. list-table::
@@ -259,6 +260,7 @@ Where the area goes
 
 ``make synth-area`` (flow/synth_area.py) reads the synthesized netlist with the slow Liberty files and gives its area by cell class and by unit, with the floorplan's buffer removal and scan swap applied.
 It reproduces the floorplan stage's 1,411,915 um2 of main to within 97 um2, and it failed as it should on a netlist with an unknown cell and on one with an unparsed instance line.
+Main synthesized at commit fd02a1d gives the same figures as at commit 7048eee, because the settings added since then act at placement and later.
 A point below is 1% of the core less the keep-out, 38,149 um2.
 
 .. list-table:: Main, flat synthesis, by cell class
@@ -432,7 +434,7 @@ Placement of main with ``repair_tie_fanout -separation 2 -max_fanout 8`` inserte
 Not run
 -------
 
-No candidate went through the clock tree, routing or sign-off, so the placed slacks above are the only timing figures.
+No candidate went through the clock tree, routing or sign-off, so the placed slacks above, on the flow of commit 7048eee, are the only timing figures.
 The estimated candidates have no RTL, and the rounded, midpoint and exact-root candidates were not costed, because they miss the accuracy target.
 Mutant 24 of the draw on commit 5914154 (a clock gate's clock inverted at u_solver.g_factor_row[9].u_norm_gate) survived and has not been examined by hand.
 The hierarchical syntheses serve the split by unit only, and every utilization figure comes from the flat netlist.
