@@ -5,6 +5,8 @@
 export CLOCK_BUF_DISTANCE = 400
 export CTS_STAGE_DELAY_NS = 0.12
 export CTS_MACRO_LEAD_NS = 0.3
+# Trunk buffers from the entry to the centre of the loads stand at most this far apart
+export CLOCK_TRUNK_STEP = 800
 
 # Repair after the tree
 export SETUP_SLACK_MARGIN = 0.05

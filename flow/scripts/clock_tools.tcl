@@ -315,3 +315,128 @@ proc leaf_sinks {net} {
   }
   return $sinks
 }
+
+# Drive a clock from its mux to the centre of its loads
+# The mux stands at the clock's entry, so the way to the loads is a trunk of evenly spaced buffers, first down and then across. Each trunk net has one load, which the tree builder leaves alone, and the tree is built from the last buffer at the centre.
+proc build_trunk {mux_name step} {
+  set mux [$::block findInst $mux_name]
+  set root_net [[$mux findITerm X] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [lsearch -all -inline -not -exact [$root_net getITerms] [$mux findITerm X]]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $loads])}]
+  set centre_y [expr {round($sum_y / [llength $loads])}]
+  lassign [$mux getLocation] start_x start_y
+  set down [expr {abs($centre_y - $start_y)}]
+  set length [expr {$down + abs($centre_x - $start_x)}]
+  set stages [expr {max(1, int(ceil(double($length) / ($step * $::dbu))))}]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set net $root_net
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set distance [expr {double($length) * $stage / $stages}]
+    if {$distance <= $down} {
+      set x $start_x
+      set y [expr {round($start_y + ($centre_y > $start_y ? 1 : -1) * $distance)}]
+    } else {
+      set x [expr {round($start_x + ($centre_x > $start_x ? 1 : -1) * ($distance - $down))}]
+      set y $centre_y
+    }
+    set name [free_name clktrunk]
+    set buffer [odb::dbInst_create $::block $master $name]
+    set out [odb::dbNet_create $::block "${name}_net"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "Trunk of %s: %d buffers over %.0f um to (%.1f, %.1f) um, %d loads" $mux_name [expr {$stages + 1}] \
+    [expr {double($length) / $::dbu}] [expr {double($centre_x) / $::dbu}] [expr {double($centre_y) / $::dbu}] [llength $loads]]
+  return $net
+}
+
+
+# Drive a group of clock pins from a new buffer at their centroid
+proc drive_group {net iterms master_name} {
+  set name [free_name clkgates]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  set out [odb::dbNet_create $::block "${name}_net"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $buffer setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# Split a list of pins into groups of at most a size, in columns by x and then by y
+proc pin_groups {iterms size} {
+  set columns [expr {max(1, int(round(sqrt(double([llength $iterms]) / $size))))}]
+  set by_x [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+  set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
+  set groups {}
+  for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
+    set column [lrange $by_x $first [expr {$first + $per_column - 1}]]
+    set by_y [lsort -integer -index 0 [lmap item $column {list [lindex [[[lindex $item 1] getInst] getLocation] 1] [lindex $item 1]}]]
+    for {set start 0} {$start < [llength $by_y]} {incr start $size} {
+      lappend groups [lmap item [lrange $by_y $start [expr {$start + $size - 1}]] {lindex $item 1}]
+    }
+  }
+  return $groups
+}
+
+# Give clock gates a shallow tree of their own from a net
+# The gates are grouped by place, each group gets a buffer at its centroid, and the group buffers are driven through as few levels as the fanout limit allows, so that every gate sees the same few stages from the net. Tree buffers left without a load are removed.
+proc build_gate_tree {net gates size master_name} {
+  set pins [lmap gate $gates {$gate findITerm CLK}]
+  set levels 0
+  while {[llength $pins] > 1} {
+    set inputs {}
+    foreach group [pin_groups $pins $size] {
+      lappend inputs [drive_group $net $group $master_name]
+    }
+    set pins $inputs
+    incr levels
+  }
+  set removed [remove_idle_buffers]
+  puts [format "Clock gates on a tree of their own: %d gates, %d levels, %d idle tree buffers removed" \
+    [llength $gates] $levels $removed]
+}
+
+# Remove clock buffers that drive nothing
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || [llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}

@@ -10,9 +10,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/clock_tools.tcl
 
+# Drive clk_core and clk_tx from their muxes at the entry to the centres of their loads
+set trunk_step $::env(CLOCK_TRUNK_STEP)
+set core_trunk [build_trunk u_clocks.u_core_mux.u_cell $trunk_step]
+build_trunk u_clocks.u_tx_mux.u_cell $trunk_step
+
 # Build the tree within the kit's fanout limit of 8
 # The tree is built without non-default rules, because repair after the tree stops on them (ODB-0445). The trunks get theirs after the last repair.
-clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+# The builder balances no macro or gate insertion delay, because it put nine delay buffers (0.9 ns) at the root of the register subtree to meet its estimate of the gated branches once the trunk was in, and every gate then followed. The subtrees are balanced below from timed arrivals.
+clock_tree_synthesis -no_insertion_delay -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -23,11 +29,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 3
 
-# Balance the gated branches
-# The builder hangs each clock gate on the macro tree and balances it only coarsely, so a gate whose registers arrive a buffer stage early gets buffers in front of its clock pin.
+# Give the clock gates a shallow tree of their own
+# A gate and the subtree behind it put its registers about 0.7 ns after the free registers at slow. As leaves of the registers' tree the gates' registers came out 1.2 ns late, and on a tree that the builder made for the 129 scattered gates up to 2.2 ns, so the gates are moved to a few levels of grouped buffers from the trunk's end.
 set stage_delay $::env(CTS_STAGE_DELAY_NS)
 set gates [clock_gates clk_core]
+build_gate_tree $core_trunk $gates $::env(CTS_CLUSTER_SIZE) sg13g2_buf_16
+estimate_parasitics -placement
 set free_sinks [ungated_sinks clk_core $gates]
+
+# Balance the gated branches
+# A gate whose registers still arrive a buffer stage early gets buffers in front of its clock pin.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set reference [mean_arrival $free_sinks]
   set plan {}

@@ -7,10 +7,17 @@ set block [ord::get_db_block]
 read_sdc $::env(FUNC_SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+set dbu [$block getDbUnitsPerMicron]
+source flow/scripts/clock_tools.tcl
+
+# Drive clk_core and clk_tx from their muxes at the entry to the centres of their loads
+set trunk_step $::env(CLOCK_TRUNK_STEP)
+build_trunk u_clocks.u_core_mux.u_cell $trunk_step
+build_trunk u_clocks.u_tx_mux.u_cell $trunk_step
 
 # Build the tree within the kit's fanout limit of 8
 # The Liberty fanout limit binds clock nets too, so leaf clusters hold at most 8 sinks and the root is buffered by distance.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -no_insertion_delay -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -19,43 +26,7 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
 set_propagated_clock [all_clocks]
 
 # Split clock nets over the fanout limit
-# The tree builder can leave 16 branches on a small domain's root net, so each group of up to 8 loads, taken from west to east, gets a buffer of its own.
-set fanout_limit $::env(CTS_CLUSTER_SIZE)
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-    }
-  }
-  if {[llength $loads] <= $fanout_limit} continue
-  set loads [lsort -integer -index 0 $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
-    set group [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
-    set name "clksplit_[incr split]"
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set branch [odb::dbNet_create $block "${name}_net"]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    set x 0
-    set y 0
-    foreach load $group {
-      set iterm [lindex $load 1]
-      $iterm disconnect
-      $iterm connect $branch
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-  }
-}
-puts "Clock nets split by $split buffers"
+split_wide_clock_nets $::env(CTS_CLUSTER_SIZE)
 
 # Legalize the tree's buffers
 detailed_placement

@@ -96,6 +96,29 @@ foreach inst [$block getInsts] {
     [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $count]
 }
 
+# Put each clock gate at the centre of its registers
+# The placer drew the gates towards their enable logic, and a gate then drove 0.1 pF of wire to the root of its own subtree, 0.64 ns on its weak output at slow. At the centre of its registers the gate's output wire is short, and the longer wire is the clock's and the enable's.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  incr moved_gates
+}
+puts "Clock gates moved to the centre of their registers: $moved_gates"
+
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl
 
