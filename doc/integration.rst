@@ -65,14 +65,21 @@ The order of the pins inside a span is chosen by the pin placer and can change f
      - East, Metal3
      - y 85.70 to 1121.11
      - y 86.52 to 532.56
-   * - Clocks, resets and test
-     - clk_core, clk_tx, clk_test, rst_*_n, test_mode, scan_en, scan_in, scan_out
+   * - PLL clocks
+     - clk_core, clk_tx, clk_test
      - North, Metal2
-     - x 1253.04 to 1843.21
-     - x 1253.76 to 1843.20
+     - x 1813.21 to 1851.21
+     - x 1813.44 to 1815.36
+   * - Resets and test
+     - rst_*_n, test_mode, scan_en, scan_in, scan_out
+     - North, Metal2
+     - x 1253.04 to 1803.21
+     - x 1253.76 to 1802.88
 
 coef_index[5] is always 0 and reg_wdata[31:16] are not read, so the placer put them apart from their buses (reg_wdata[31:16] at y 86.52 to 99.12).
 The allowed spans are derived from the macro edges with a 10 um clearance (pin groups of the floorplan stage).
+The PLL clocks take the last 40 um of the north edge before the keep-out's halo (x 1853.21), so that the PLL's outputs enter the block next to it, and the resets and test pins take the rest of the north gap.
+Release 1.0 had the PLL clocks at x 1253.76 to 1259.52, about 595 um west of the halo, so its figures left that much PLL output wire to the chip.
 
 Power feed
 ----------
@@ -149,11 +156,11 @@ Outputs were timed with a 20 fF load.
      - Relation
    * - clk_core
      - 8.333
-     - North, x 1259.52
+     - North, x 1815.36
      - main clock
    * - clk_tx
      - 16.666
-     - North, x 1254.72
+     - North, x 1814.40
      - from the same PLL as clk_core, rising edges aligned with every second clk_core edge
    * - clk_obs
      - 16.667
@@ -165,7 +172,7 @@ Outputs were timed with a 20 fF load.
      - asynchronous
    * - clk_test
      - 40
-     - North, x 1253.76
+     - North, x 1813.44
      - scan shift only, replaces every functional clock in test mode
 
 Insertion delay

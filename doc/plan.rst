@@ -202,12 +202,12 @@ Clocks and resets
      - exciter PLL
      - 8.333
      - main clock
-     - north edge, beside the keep-out
+     - north edge, within 40 um of the keep-out's halo
    * - clk_tx
      - same PLL, divided by 2 in the exciter's clock unit
      - 16.667
      - synchronous to clk_core, rising edges aligned
-     - north edge, beside the keep-out
+     - north edge, within 40 um of the keep-out's halo
    * - clk_obs
      - observation receiver, with its data
      - 16.667
@@ -226,6 +226,16 @@ Clocks and resets
 
 clk_tx is a clock of its own input port, defined in the constraints with twice the period of clk_core and aligned edges, so every path between the two is timed both ways.
 Its insertion delay must match clk_core's within 0.5 ns at the flops that cross between them.
+
+The PLL sits in the keep-out, so clk_core and clk_tx enter the block on the north edge next to it, and clk_test beside them.
+The floorplan stage places the three pins within the last 40 um before the keep-out's halo, found from the keep-out's blockage, and the floorplan check fails a PLL clock pin more than 50 um from the halo.
+Any distance left there would be PLL output wire outside the block, which none of the block's insertion, skew or match figures covers.
+Each domain's clock mux is fixed just inside its clock pin.
+clk_core and clk_tx run from their muxes to the centres of their loads on trunks of sg13g2_buf_16, spaced at most 800 um apart, and their trees are built from the trunks' ends.
+The shallow trees (clk_tx, and clk_test into the tx, obs and reg muxes in shift) are balanced by delay at their roots, and the register and gated subtrees of clk_core at theirs.
+
+Every pin of a clock tree, from the port through the muxes, buffers and gates to the register and memory clock pins, must see a transition of at most 0.3 ns at every corner.
+The limit keeps register and memory timing in the sharp-edge rows of the kit's tables and the spread of insertion between corners small, and it is set for every clock in the constraints.
 
 Each functional domain has its own active-low reset.
 rst_core_n and rst_tx_n are sampled by a two-stage synchronizer in their domain and assert and release on the clock, because their domains exchange timed paths: a reset launched by a clock edge changes the other domain's inputs only where the timer checks them.
@@ -307,8 +317,10 @@ The stage stops if the north pin gap between u_bank1 and the keep-out is under 4
      - obs_*, clk_obs
    * - East, between u_profile and u_aligned
      - reg_*, clk_reg
-   * - North, between u_bank1 and the keep-out
-     - clk_core, clk_tx, clk_test, rst_*_n, test_mode, scan_en, scan_in, scan_out
+   * - North, within 40 um of the keep-out's halo
+     - clk_core, clk_tx, clk_test
+   * - North, between u_bank1 and the PLL clock pins
+     - rst_*_n, test_mode, scan_en, scan_in, scan_out
 
 The grid has Metal1 followpins and TopMetal1 straps (2.2 um, a VDD and a VSS strap every 75.6 um), with vias straight from Metal1 to TopMetal1.
 Over each SRAM, Metal5 straps at a 10 um pitch cross its Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and join TopMetal1.
