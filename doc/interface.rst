@@ -149,6 +149,9 @@ Every input is registered at the boundary and every output comes from a register
      - clk_test
      - Scan chains; scan_out reads 0 in functional mode before the chains are stitched
 
+clk_core, clk_tx and clk_test enter on the north edge within 40 um of the PLL keep-out's halo, so that the PLL's outputs reach the block beside the PLL and every figure of the clock trees starts at the PLL.
+The integration notes give the pin positions.
+
 Port timing
 ~~~~~~~~~~~
 
