@@ -18,5 +18,6 @@ export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export CLOCK_MIN_LAYER = Metal3
 export CLOCK_MAX_LAYER = Metal5
 
-# Longest unbuffered wire on the test clock's way to its muxes
-export CLOCK_MAX_WIRE = 400
+# Longest unbuffered clock wire
+# The repair buffers every clock net of the shift tree, not only the test clock's way to its muxes. At 400 um it put a buf_8 into each trunk and gate tree segment (0.53 ns on clk_core's trunk at slow), and the resizer warns below 1471 um that a shorter limit adds delay.
+export CLOCK_MAX_WIRE = 1400

@@ -37,6 +37,20 @@ build_gate_tree $core_trunk $gates $::env(CTS_CLUSTER_SIZE) sg13g2_buf_16
 estimate_parasitics -placement
 set free_sinks [ungated_sinks clk_core $gates]
 
+# Delay the registers' tree to the gated branches
+# The gated registers still arrive after the free ones, so the registers' tree gets buffers at its root. That moves no latest register and leaves less skew for the gates' balancing below.
+set gated_mean [mean_arrival [concat {*}[lmap gate $gates {gated_sinks $gate}]]]
+set early [expr {$gated_mean - [mean_arrival $free_sinks]}]
+set stages [expr {int($early / $stage_delay + 0.3)}]
+foreach iterm [$core_trunk getITerms] {
+  if {$stages > 0 && [$iterm isInputSignal] && ![string match clkgates_* [[$iterm getInst] getName]]} {
+    delay_pin $iterm $stages sg13g2_buf_16
+  }
+}
+estimate_parasitics -placement
+puts [format "Registers' tree %.3f ns ahead of the gated mean %.3f ns: %d buffers at its root, now %.3f ns" \
+  $early $gated_mean $stages [mean_arrival $free_sinks]]
+
 # Balance the gated branches
 # A gate whose registers still arrive a buffer stage early gets buffers in front of its clock pin.
 for {set pass 1} {$pass <= 3} {incr pass} {
