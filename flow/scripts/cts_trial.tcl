@@ -12,7 +12,7 @@ source flow/scripts/clock_tools.tcl
 
 # Drive clk_core and clk_tx from their muxes at the entry to the centres of their loads
 set trunk_step $::env(CLOCK_TRUNK_STEP)
-build_trunk u_clocks.u_core_mux.u_cell $trunk_step
+set core_trunk [build_trunk u_clocks.u_core_mux.u_cell $trunk_step]
 build_trunk u_clocks.u_tx_mux.u_cell $trunk_step
 
 # Build the tree within the kit's fanout limit of 8
@@ -24,6 +24,9 @@ clock_tree_synthesis -no_insertion_delay -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Give the clock gates a shallow tree of their own, as the real tree does
+build_gate_tree $core_trunk [clock_gates clk_core] $::env(CTS_CLUSTER_SIZE) sg13g2_buf_16
 
 # Split clock nets over the fanout limit
 split_wide_clock_nets $::env(CTS_CLUSTER_SIZE)
