@@ -11,12 +11,29 @@ The picture shows the routed block of the clean sign-off of commit 2f9eecb: plac
 
 ## Status
 
-The block is signed off.
+Release 1.0 (commit 4e98e0b, tag v1.0) is signed off, and every figure in the table below is its own.
+Main has moved on towards release 1.1, which is not yet signed off.
+Release 1.1 brings the PLL clocks onto the north edge beside the keep-out: clk_core, clk_tx and clk_test now sit at x 1813.44 to 1815.36, within 40 um of the halo, where release 1.0 had them about 595 um further west, outside every clock figure of the block.
+The clock muxes are fixed at the entry, and clk_core and clk_tx run on buffered trunks to the centres of their loads, with the clock gates on a tree of their own (runs/2026-12-25-pll-entry-clock-trees.rst).
+Main's flow has been run to the clock tree stage and judged there only: by estimate its latest clk_core register would come out at about 2.6 to 2.7 ns at sign-off, at the 2.7 ns limit, so the full flow, the sign-off run and the release run of 1.1 are still to come, and the views in views/ are still release 1.0's, whose LEF has the old clock pins.
+
+Other changes on main since release 1.0, none of them yet through a full flow:
+
+- The own clock checks and the alignment window read the sign-off command's parasitics of each corner; on release 1.0 that moved clk_core's latest register at slow from 2.440 to 2.504 ns (runs/2026-12-25-clock-checks-signoff-parasitics.rst).
+- The constraints limit every clock's transition to 0.3 ns, and the clock slew check judges every pin of each tree against it.
+- Placement sizes up size-1 registers on loads over 80 fF and buffers memory inputs over 0.4 ns of slew at their pins. The worst func setup path of release 1.0 began at a size-1 scan flop on 181 fF, which no repair saw as a violation.
+- The final ECO round's last slew repair reads placement estimates. On a fully routed database it had built its buffer trees from incremental global routes, which stopped the factor element norm run with RSZ-0074 on a net whose old route reached one of its two loads.
+- The reset check requires every register with a reset to be known by the edges its domain's reset takes, and allows only the two expected unique-case warnings (doc/verification.rst).
+- The accuracy fix candidates are compared in runs/2026-12-25-accuracy-candidates.rst: a norm for the nonlinear columns meets -40 dB on all nine draws at 52.25% starting utilization, and is on the unmerged branch accuracy11-nonlinear.
+
+Release 1.0 rebuilds from its tag with `git checkout v1.0` and `make signoff`.
+
+The rest of this section is release 1.0's.
 `make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of commit 2f9eecb with an empty build folder, rebuilt the frozen RTL of commit 952aeb3 to GDS with all three ECO rounds, built the hand-off views, and ran the sign-off command, the own checks, the scan shift test and the reset check, in 13,892 s on eight threads with another flow sharing the machine (runs/2026-12-25-clean-signoff.rst).
 The sign-off command's verdict is SIGNOFF PASS, with 29 checks passed, and the own checks, the scan shift test and the reset check pass.
 Its lock check had nothing to compare, because the clone sat outside the workspace that keeps the specification's locked limits; the release run below passed it on the same database.
 Every figure in the table below and in runs/signoff.csv comes from that run.
-The commits after 2f9eecb add the committed views, the alignment-window report and documents, and leave every stage key of the flow unchanged.
+The commits from 2f9eecb to 4e98e0b add the committed views, the alignment-window report and documents, and leave every stage key of the flow unchanged.
 
 One target is open: the fixed-point accuracy of the QR solver (`model_accuracy` in signoff/pending), which the sign-off command does not judge.
 Its cause is known and its fix works in the model (runs/2026-12-25-accuracy-budget.rst), and the RTL that carries it, on branch accuracy-rtl, passes the bench, coverage, mutants and the RTL check against its placed netlist.
