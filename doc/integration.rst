@@ -5,6 +5,7 @@ Nahanni-DPD is a hard block, ``nahanni_dpd``, in IHP SG13G2.
 It is flat, contains six kit SRAMs, and takes its supply on TopMetal1 straps that your TopMetal2 straps cross.
 Unless a table names another source, every figure here comes from the signed-off build: ``make signoff`` from a fresh clone of commit 2f9eecb with an empty build folder, the frozen RTL of commit 952aeb3, and its sign-off run (run record Clean sign-off of commit 2f9eecb).
 Figures are kept in tables so that you can replace them from a later run.
+The PLL clock pins are the exception: the tables give the positions that the floorplan now places them at, beside the keep-out, from the placed database of the flow of release 1.1, which is not yet signed off (run record PLL clock entry and the clock trees from it). Release 1.0 and its views have them at x 1253.76 to 1259.52.
 
 Outline and keep-out
 --------------------
