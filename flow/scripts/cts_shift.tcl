@@ -4,6 +4,7 @@ set stage_input $::env(FLOW_DIR)/4_1_cts.odb
 source flow/scripts/open_design.tcl
 source $::env(RC_TCL)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -35,8 +36,25 @@ while {[llength [$trunk_net getITerms]] == 1} {
 }
 estimate_parasitics -placement
 
+# Keep the test clock's port net short
+# The wires to the far muxes hang behind one buffer beside the core mux, so that its test input sees a short net, as its functional input does. Otherwise the port drove up to 1.4 mm of wire in shift, and clk_test's latest register came out 0.15 ns after clk_core's at global route.
+set far_pins {}
+foreach iterm [[[$block findBTerm clk_test] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $core_mux} {
+    lappend far_pins [sta_pin $iterm]
+  }
+}
+lassign [$core_mux getLocation] mux_x mux_y
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far_pins \
+  -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] -buffer_name test_clock_buffer
+estimate_parasitics -placement
+puts "Test clock port net: the core mux and a buffer to [llength $far_pins] far pins"
+
 # Balance the test clock's branches
 # In shift every domain runs on clk_test through its own mux, and the shallow clk_obs and clk_reg trees would clock their registers early, so each mux's test input gets buffers until its registers meet clk_core's.
+# The arrivals are estimated with Metal4 clock wires, because the kit's clock wire estimate read clk_core's long trunk about 0.4 ns slower than global routing did, and the branches balanced on it came out up to 0.15 ns late in shift. The ECO adds buffers where a branch stays early, but cannot take any out.
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
 set reference [mean_arrival [leaf_sinks [[$core_mux findITerm X] getNet]]]
 foreach domain {tx obs reg} {
   set mux [$block findInst u_clocks.u_${domain}_mux.u_cell]
@@ -50,6 +68,8 @@ foreach domain {tx obs reg} {
   puts [format "Test clock into the %s mux: %.3f ns early against clk_core's %.3f ns, %d buffers, now %.3f ns" \
     $domain $early $reference $stages [mean_arrival $sinks]]
 }
+source $::env(RC_TCL)
+estimate_parasitics -placement
 
 # Repair hold at the slow and fast corners together
 report_worst_slack -max
