@@ -68,8 +68,65 @@ Insertion limit 2.7 ns, skew limit 0.6 ns, both judged by the own checks on the 
 On Metal4 wires, commit a82bee8 is 0.17 ns later at its latest register than release 1.0, and the latest registers are behind the gates of the rotation units' pending stage (u_pending_gate).
 clk_tx meets clk_core at the crossing registers within 0.046 ns on placement estimates (widest pair 0.209 ns).
 
+Global route and detailed route
+-------------------------------
+
+The tree stage reads long clock wires pessimistically, so the trees were judged again with global-route parasitics (``estimate_parasitics -global_routing`` on 5_1_grt.odb, slow corner), where release 1.0's own global-routed database gives the reference.
+In shift, the port of clk_test drove up to 1.4 mm of wire to the far muxes once the wire repair limit was raised, which slowed the core mux's test input, and the branches balanced on placement estimates came out late.
+Commit 51a88ac hangs the far muxes' wires behind one buffer beside the core mux and balances the branches on Metal4 clock wire estimates, so that they come out early, which the ECO's test clock plan makes up.
+
+.. list-table:: At global route, slow corner (ns)
+   :header-rows: 1
+
+   * - Build
+     - func clk_core mean, latest, skew
+     - shift clk_test latest, skew
+     - widest clk_core/clk_tx pair
+   * - Release 1.0
+     - 2.222, 2.584, 0.691
+     - 2.592, 0.691
+     - 0.511
+   * - Commit a82bee8
+     - 2.141, 2.621, 0.669
+     - 2.766, 0.874
+     - 0.354
+   * - Commit 51a88ac (shift stage and global route rerun on a82bee8's tree)
+     - 2.141, 2.623, 0.672
+     - 2.642, 0.913
+     - 0.355
+
+The flow of commit a82bee8 was then routed in a working build (detailed route with antenna rounds, 0 violations, 38 minutes) and its own clock checks read on 5_2_route.odb with the flow's nominal extraction, before any ECO round.
+
+.. list-table:: Routed, before the ECO, nominal extraction (ns)
+   :header-rows: 1
+
+   * - Clock, mode, corner
+     - Mean
+     - Latest
+     - Skew
+   * - clk_core, func, slow
+     - 2.072
+     - 2.493
+     - 0.595
+   * - clk_tx, func, slow
+     - 1.782
+     - 1.806
+     - 0.050
+   * - clk_test, shift, slow (shift stage of a82bee8)
+     - 2.158
+     - 2.586
+     - 0.745
+   * - clk_core, func, fast
+     - 0.971
+     - 1.177
+     - 0.297
+
+The worst clock pin slew at slow is 0.269 ns (clk_core, the root of a pending-stage gate's subtree) against the 0.3 ns limit, the clock match 0.286 ns against 0.5 ns, and the latest registers are still those behind u_pending_gate of the rotation units.
+Release 1.0 read 2.440 ns latest and 0.526 ns skew on its final database with the same extraction, after the ECO's skew repair, which delays clock pins more than 0.55 ns ahead of their domain's latest register.
+
 What was not run
 ----------------
 
-No trial of the new trees was routed or signed off in this record, so every figure above is an estimate at the tree stage.
-By the offset between release 1.0's tree stage and its routed own checks, commit a82bee8 would read about 2.6 to 2.7 ns at its latest register and about 0.6 ns of skew at sign-off, at or near both limits.
+No build of the new trees has been through the ECO rounds or sign-off in this record.
+The shift figures of the routed build come from the shift stage of commit a82bee8, before commit 51a88ac.
+The sign-off command scales the slow corner's capacitance by 1.12, which moved release 1.0's latest register from 2.440 to 2.504 ns, so the routed clk_core figure above would read about 2.55 ns at sign-off.
