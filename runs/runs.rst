@@ -18,13 +18,13 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - DRC
      - Cell area (um2)
    * - 2026-12-25-pll-entry-clock-trees
-     - commits 8d77d17 to a82bee8, trials of cts.tcl on one placed database
-     - clock tree
-     - -0.209 / +22.90
-     - -7.20
-     - +0.062
-     -
-     -
+     - commits 8d77d17 to 51a88ac, trials of the tree stages on one placed database; working build of a82bee8
+     - detailed route (working build)
+     - -0.039 at global route / +22.90 at the tree
+     - -0.386
+     - +0.028
+     - 0
+     - 0 router violations
      - 1,730,119 after the tree
    * - 2026-12-25-accuracy-candidates
      - commit 5914154 (branch accuracy11-nonlinear); main and accuracy-rtl for comparison
