@@ -121,12 +121,47 @@ The flow of commit a82bee8 was then routed in a working build (detailed route wi
      - 1.177
      - 0.297
 
+A second working build of commit 51a88ac, with six threads from the same placed database, was routed the same way (0 violations) and gave, on the same extraction before any ECO round, clk_core 2.077 ns mean, 2.502 ns latest and 0.603 ns skew in func at slow, and clk_test 2.520 ns latest in shift at slow, with the reg branch 0.926 ns early for the ECO's test clock plan to take up.
+
 The worst clock pin slew at slow is 0.269 ns (clk_core, the root of a pending-stage gate's subtree) against the 0.3 ns limit, the clock match 0.286 ns against 0.5 ns, and the latest registers are still those behind u_pending_gate of the rotation units.
 Release 1.0 read 2.440 ns latest and 0.526 ns skew on its final database with the same extraction, after the ECO's skew repair, which delays clock pins more than 0.55 ns ahead of their domain's latest register.
+
+Sign-off of the working build
+-----------------------------
+
+The working build of commit a82bee8 then ran all three ECO rounds and the final stage (6_final.odb at 00:07), and the sign-off command ran on it from the project checkout with a run-time copy of the configuration that leaves out the two view entries of the rebuilt check, since the committed views are release 1.0's.
+Its verdict was SIGNOFF FAIL with 30 checks passed and one failed: record, because the figures differ from release 1.0's in runs/signoff.csv (setup slack 0.004 against 0.189 ns, 178 against 176 excepted endpoints).
+Every other check passed, lock and drc (main and wells decks) among them.
+``make signoff-own`` on the same database with the command's parasitics passed.
+
+.. list-table:: Working build of a82bee8, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, func, slow / typical / fast
+     - +0.004 / +3.256 / +4.952 ns
+   * - Hold, func, slow / typical / fast
+     - +0.171 / +0.122 / +0.065 ns
+   * - Setup, shift, slow; hold, shift, slow / typical / fast
+     - +23.007 ns; +0.290 / +0.162 / +0.087 ns
+   * - clk_core latest register and skew, func, slow
+     - 2.574 ns, 0.583 ns
+   * - clk_test latest register and skew, shift, slow
+     - 2.680 ns, 0.592 ns
+   * - clk_core/clk_tx widest pair, slow / fast
+     - 0.285 / 0.101 ns
+   * - Worst clock pin slew
+     - within 0.3 ns at every corner (clock slew check passed)
+   * - Hold buffers
+     - 2,045 cells, 1.567% of cell area on clk_core paths alone
+   * - Power, IR drop
+     - 103.4 mW, 0.135% (VDD)
+
+Every limit is met, but with less margin than release 1.0: func setup at slow has 4 ps against 189 ps, clk_test's latest register in shift is 20 ps inside the 2.7 ns limit, and both skews are within 17 ps of the 0.6 ns limit.
 
 What was not run
 ----------------
 
-No build of the new trees has been through the ECO rounds or sign-off in this record.
-The shift figures of the routed build come from the shift stage of commit a82bee8, before commit 51a88ac.
-The sign-off command scales the slow corner's capacitance by 1.12, which moved release 1.0's latest register from 2.440 to 2.504 ns, so the routed clk_core figure above would read about 2.55 ns at sign-off.
+The working build is not a clean build of a commit: it ran from the checkout while commits were added, its tree stage is that of commit a82bee8 (before the shift changes of 51a88ac), and after its final stage an accidental make call redid its tree and global route databases, which left 6_final.odb, its SPEF and GDS untouched.
+No view was built, the scan shift and reset tests and the extra rule decks were not run on it, and no clean ``make signoff`` of main has been run.

@@ -19,13 +19,13 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Cell area (um2)
    * - 2026-12-25-pll-entry-clock-trees
      - commits 8d77d17 to 51a88ac, trials of the tree stages on one placed database; working build of a82bee8
-     - detailed route (working build)
-     - -0.039 at global route / +22.90 at the tree
-     - -0.386
-     - +0.028
+     - sign-off of the working build (30 passed, record failed)
+     - +0.004 / +23.01 at sign-off
      - 0
-     - 0 router violations
-     - 1,730,119 after the tree
+     - +0.065 (fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,749,138 routed
    * - 2026-12-25-accuracy-candidates
      - commit 5914154 (branch accuracy11-nonlinear); main and accuracy-rtl for comparison
      - placement

@@ -15,7 +15,7 @@ Release 1.0 (commit 4e98e0b, tag v1.0) is signed off, and every figure in the ta
 Main has moved on towards release 1.1, which is not yet signed off.
 Release 1.1 brings the PLL clocks onto the north edge beside the keep-out: clk_core, clk_tx and clk_test now sit at x 1813.44 to 1815.36, within 40 um of the halo, where release 1.0 had them about 595 um further west, outside every clock figure of the block.
 The clock muxes are fixed at the entry, and clk_core and clk_tx run on buffered trunks to the centres of their loads, with the clock gates on a tree of their own (runs/2026-12-25-pll-entry-clock-trees.rst).
-Main's trees have been judged at the tree stage and at global route, and a working build of commit a82bee8 was routed: before any ECO round its latest clk_core register reads 2.493 ns at slow on the flow's nominal extraction, with 0.595 ns of skew, against limits of 2.7 and 0.6 ns. The ECO rounds, the sign-off run and the release run of 1.1 are still to come, and the views in views/ are still release 1.0's, whose LEF has the old clock pins.
+A working build of commit a82bee8 (not a clean build) went through the whole flow, and the sign-off command on it passed every check but the recorded-figures check, with the own checks passing: func setup +0.004 ns at slow, clk_core's latest register 2.574 ns and clk_test's 2.680 ns against 2.7 ns, skew 0.592 ns against 0.6 ns (runs/2026-12-25-pll-entry-clock-trees.rst). The clean sign-off run and the release run of 1.1 are still to come, and the views in views/ are still release 1.0's, whose LEF has the old clock pins.
 
 Other changes on main since release 1.0, none of them yet through a full flow:
 
