@@ -47,14 +47,16 @@ views-check: $(VIEWS_DIR)/readback.txt
 $(VIEWS_FINAL): $(VIEWS_STAGE)
 
 # GDS and parasitics as the flow wrote them
-# The flow extracts one set of parasitics with the kit's rules, so every corner's file is a copy of the same extraction.
+# The flow extracts one set of parasitics with the kit's rules, so every corner's file is that extraction with the corner's capacitance scale (RCX_CAP_SCALES) in its unit.
 $(VIEWS_DIR)/nahanni_dpd.gds: $(VIEWS_DB)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_SPEF): $(VIEWS_DB)/6_final.spef
+$(VIEWS_DIR)/nahanni_dpd_%.spef: $(VIEWS_DB)/6_final.spef flow/eco.mk
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	scale=$$(echo "$(RCX_CAP_SCALES)" | tr ' ' '\n' | sed -n '/^$*$$/{n;p;}'); \
+	test -n "$$scale" || { echo "views: RCX_CAP_SCALES has no factor for corner $*"; exit 1; }; \
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '"$$scale"' PF/' $< > $@.tmp && grep -q "^\*C_UNIT $$scale PF$$" $@.tmp && mv $@.tmp $@
 
 # Netlists and abstract
 $(VIEWS_DIR)/nahanni_dpd.v $(VIEWS_WORK)/ports.txt $(VIEWS_WORK)/straps.txt &: $(VIEWS_DB)/6_final.odb flow/scripts/views_abstract.tcl
@@ -67,7 +69,7 @@ $(VIEWS_LEF): $(VIEWS_WORK)/ports.txt flow/scripts/views_lef.py flow/scripts/vie
 	cp $(VIEWS_WORK)/nahanni_dpd.lef $@
 
 # Constraints of each mode, written from the timed design and checked in a session of their own
-$(VIEWS_DIR)/nahanni_dpd_%.sdc: $(VIEWS_DB)/6_final.odb $(VIEWS_DB)/6_final.spef $(CONSTRAINT_FILES) flow/scripts/views_sdc.tcl flow/scripts/views_sdc_reasons.py
+$(VIEWS_DIR)/nahanni_dpd_%.sdc: $(VIEWS_DB)/6_final.odb $(VIEWS_DB)/6_final.spef flow/scripts/parasitics.tcl $(CONSTRAINT_FILES) flow/scripts/views_sdc.tcl flow/scripts/views_sdc_reasons.py
 	$(call run_views,sdc_$*,VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc VIEWS_FIGURES=$(VIEWS_WORK)/figures_$*.txt \
 	  VIEWS_SDC_OUT=$(VIEWS_WORK)/written_$*.sdc $(VIEWS_OPENROAD) flow/scripts/views_sdc.tcl)
 	$(call run_views,sdc_reasons_$*,$(PYTHON_EXE) flow/scripts/views_sdc_reasons.py --mode $* \
@@ -81,7 +83,7 @@ $(VIEWS_WORK)/model_func.sdc $(VIEWS_WORK)/ports_func.sdc &: $(VIEWS_DIR)/nahann
 	grep -v -E '^(set_driving_cell|set_input_delay|set_output_delay) ' $< > $(VIEWS_WORK)/model_func.sdc
 	grep -E '^(set_driving_cell|set_input_delay|set_output_delay) ' $< > $(VIEWS_WORK)/ports_func.sdc
 
-$(VIEWS_DIR)/nahanni_dpd_func_%.lib: $(VIEWS_WORK)/model_func.sdc $(VIEWS_DB)/6_final.spef flow/scripts/views_timing.tcl flow/scripts/views_ports.tcl flow/scripts/views_liberty.py
+$(VIEWS_DIR)/nahanni_dpd_func_%.lib: $(VIEWS_WORK)/model_func.sdc $(VIEWS_DB)/6_final.spef flow/scripts/parasitics.tcl flow/scripts/views_timing.tcl flow/scripts/views_ports.tcl flow/scripts/views_liberty.py
 	$(call run_views,timing_$*,VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/scripts/views_timing.tcl)
 	$(call run_views,liberty_$*,$(PYTHON_EXE) flow/scripts/views_liberty.py --raw $(VIEWS_WORK)/nahanni_dpd_func_$*_raw.lib \
 	  --port-slacks $(VIEWS_WORK)/port_slacks_$*.txt --budgets $(VIEWS_WORK)/budgets_$*.sdc --output $@)

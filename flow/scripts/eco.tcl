@@ -15,11 +15,10 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Read the extracted wires
-# Extraction runs in a session of its own, because it drops the router's patches from the database that this stage routes again. The kit has one set of extraction rules, so both corners read the same file.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
-}
+# Read the extracted wires as the sign-off timing reads them
+# Extraction runs in a session of its own, because it drops the router's patches from the database that this stage routes again.
+source flow/scripts/parasitics.tcl
+read_corner_parasitics $::env(FLOW_DIR)/$::env(ECO_INPUT).spef $::env(CORNERS)
 
 # Summarize timing in one mode on the extracted wires
 proc report_stage {stage mode} {

@@ -5,9 +5,8 @@ source flow/scripts/open_design.tcl
 source $::env(RC_TCL)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
-}
+source flow/scripts/parasitics.tcl
+read_corner_parasitics $::env(FLOW_DIR)/$::env(ECO_INPUT).spef $::env(CORNERS)
 read_sdc $::env(SHIFT_SDC)
 source flow/scripts/clock_tools.tcl
 

@@ -2,5 +2,5 @@
 
 set stage_input $::env(FLOW_DIR)/$::env(EXTRACT_INPUT).odb
 source flow/scripts/open_design.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/$::env(EXTRACT_INPUT).spef
+source flow/scripts/parasitics.tcl
+extract_kit_parasitics $::env(FLOW_DIR)/$::env(EXTRACT_INPUT).spef

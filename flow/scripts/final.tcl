@@ -15,5 +15,5 @@ write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FINAL_DEF)
 write_verilog $::env(FLOW_DIR)/6_final.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/6_final.spef
+source flow/scripts/parasitics.tcl
+extract_kit_parasitics $::env(FLOW_DIR)/6_final.spef

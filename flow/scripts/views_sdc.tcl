@@ -5,13 +5,12 @@ set ::env(CORNERS) [expr {[info exists ::env(VIEWS_SDC_CORNERS)] ? $::env(VIEWS_
 set stage_input $::env(VIEWS_DB)/6_final.odb
 source flow/scripts/open_design.tcl
 
-# Read the constraints with the tree built, then the same extraction at every corner
+# Read the constraints with the tree built, then the one extraction at every corner with its capacitance scale
 puts "views: reading [file tail $::env(VIEWS_SDC)] for $mode at $::env(CORNERS)"
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(VIEWS_DB)/6_final.spef
-}
+source flow/scripts/parasitics.tcl
+read_corner_parasitics $::env(VIEWS_DB)/6_final.spef $::env(CORNERS)
 
 # Record the worst setup and hold slack of each path group at each corner
 set groups [lsort [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]]

@@ -10,7 +10,8 @@ source flow/scripts/open_design.tcl
 # write_timing_model counts a port's driving cell into every arc, the clock port's included, and sets its own port delays.
 puts "views: reading the func constraints and parasitics at $corner"
 read_sdc $work/model_func.sdc
-read_spef $::env(VIEWS_DB)/6_final.spef
+source flow/scripts/parasitics.tcl
+read_corner_parasitics $::env(VIEWS_DB)/6_final.spef $corner
 
 # Write the model from this corner alone
 # With several corners loaded, the model of the fast corner takes the slow delays.
