@@ -33,7 +33,29 @@ report_clock_latency -digits 3
 # A gate and the subtree behind it put its registers about 0.7 ns after the free registers at slow. As leaves of the registers' tree the gates' registers came out 1.2 ns late, and on a tree that the builder made for the 129 scattered gates up to 2.2 ns, so the gates are moved to a few levels of grouped buffers from the trunk's end.
 set stage_delay $::env(CTS_STAGE_DELAY_NS)
 set gates [clock_gates clk_core]
-build_gate_tree $core_trunk $gates $::env(CTS_CLUSTER_SIZE) sg13g2_buf_16
+
+# Give the gates with the deepest subtrees a level of their own
+# Behind some gates the builder makes a deeper subtree than behind the others: u_pending_gate's 64 registers sat on 16 leaf buffers behind a split, 1.0 ns below the gate at slow on the routed clean build of commit eec6b6f, against about 0.65 ns below most gates, and its registers were the block's latest (2.731 ns against the 2.7 ns limit).
+# Gates whose registers sit more than a buffer stage deeper than the median gate's hang from one buffer of their own at the trunk's end, about two levels above the other gates, and the balancing below delays them to the rest.
+set depths {}
+foreach gate $gates {
+  set sinks [gated_sinks $gate]
+  if {[llength $sinks] > 0} {
+    lappend depths [list $gate [expr {[mean_arrival $sinks] - [get_property [sta_pin [$gate findITerm CLK]] arrival_max_rise]}]]
+  }
+}
+set depths [lsort -real -decreasing -index 1 $depths]
+set median_depth [lindex $depths [expr {[llength $depths] / 2}] 1]
+set deep_gates {}
+foreach item $depths {
+  if {[lindex $item 1] <= $median_depth + $stage_delay || [llength $deep_gates] >= $::env(CTS_CLUSTER_SIZE)} break
+  lappend deep_gates [lindex $item 0]
+  puts [format "Deep gate %s: registers %.3f ns below it, median %.3f ns" [[lindex $item 0] getName] [lindex $item 1] $median_depth]
+}
+if {[llength $deep_gates] > 0} {
+  drive_group $core_trunk [lmap gate $deep_gates {$gate findITerm CLK}] sg13g2_buf_16
+}
+build_gate_tree $core_trunk [lmap gate $gates {if {$gate in $deep_gates} continue; set gate}] $::env(CTS_CLUSTER_SIZE) sg13g2_buf_16
 estimate_parasitics -placement
 set free_sinks [ungated_sinks clk_core $gates]
 
