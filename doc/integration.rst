@@ -715,6 +715,10 @@ The flow extracts the routed block once, with the kit's OpenRCX rules, which hol
 The three SPEF files are therefore the same extraction, and the figures above rest on it.
 Sign-off scales that extraction for each corner, so its slacks differ from these (func hold at the fast corner is +0.060 ns here and +0.035 ns at sign-off, func setup at the slow corner +0.432 ns here and +0.189 ns at sign-off).
 
+That is release 1.0's extraction, with the platform's via resistance of 2 ohms or less.
+From the flow of release 1.1 on, the extraction takes each cut layer's resistance from the kit's technology LEF (20 ohms a cut, 22 for contacts, 4 and 2.2 for the top vias), as the sign-off command's does, and each SPEF file of ``make views`` carries its corner's capacitance scale in its unit (1.12 at slow, 1 at typical, 0.88 at fast), which the flow's ECO rounds and the models read too.
+On the final database of a working build of that flow, this reading gave func setup +0.004 ns at slow and hold +0.065 ns at fast, the sign-off command's figures (run record Clean sign-off run of commit eec6b6f, The ECO's parasitics).
+
 Not run and estimated
 ---------------------
 

@@ -17,6 +17,15 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-26-clean-signoff-eec6b6f
+     - clean run of commit eec6b6f; global route of commit 6674581 on its placed database
+     - sign-off (SIGNOFF PASS; own clock_tree and clock_slew failed)
+     - +0.144 / +22.66 at sign-off
+     - 0
+     - +0.029 (shift, fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,751,012 routed
    * - 2026-12-25-pll-entry-clock-trees
      - commits 8d77d17 to 51a88ac, trials of the tree stages on one placed database; working build of a82bee8
      - sign-off of the working build (30 passed, record failed)

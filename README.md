@@ -15,10 +15,21 @@ Release 1.0 (commit 4e98e0b, tag v1.0) is signed off, and every figure in the ta
 Main has moved on towards release 1.1, which is not yet signed off.
 Release 1.1 brings the PLL clocks onto the north edge beside the keep-out: clk_core, clk_tx and clk_test now sit at x 1813.44 to 1815.36, within 40 um of the halo, where release 1.0 had them about 595 um further west, outside every clock figure of the block.
 The clock muxes are fixed at the entry, and clk_core and clk_tx run on buffered trunks to the centres of their loads, with the clock gates on a tree of their own (runs/2026-12-25-pll-entry-clock-trees.rst).
-A working build of commit a82bee8 (not a clean build) went through the whole flow, and the sign-off command on it passed every check but the recorded-figures check, with the own checks passing: func setup +0.004 ns at slow, clk_core's latest register 2.574 ns and clk_test's 2.680 ns against 2.7 ns, skew 0.592 ns against 0.6 ns (runs/2026-12-25-pll-entry-clock-trees.rst). The clean sign-off run and the release run of 1.1 are still to come, and the views in views/ are still release 1.0's, whose LEF has the old clock pins.
+The clean `make signoff SIGNOFF_ARGS=--record` of commit eec6b6f, from a fresh clone beside the specification's locked limits with an empty build folder, took 14,286 s (runs/2026-12-26-clean-signoff-eec6b6f.rst).
+The sign-off command's verdict on it is SIGNOFF PASS, with 30 checks passed, the lock among them: func setup +0.144 / +3.239 / +4.926 ns and hold +0.191 / +0.140 / +0.085 ns at slow, typical and fast, shift hold +0.029 ns at worst, no electrical miss, 103.4 mW.
+Two own checks failed, so `make signoff` failed and release 1.1 was not made:
+clock skew is 0.654 ns against 0.6 ns for clk_core in func and clk_test in shift at slow (the latest registers, 2.598 and 2.615 ns, are within 2.7 ns), and two clk_test pin edges in shift read 0.319 and 0.302 ns at slow against the 0.3 ns clock transition limit.
+The scan shift test, the reset check, the clock match (worst 0.269 ns), the hold buffers (1.909%) and utilization (60.92%) pass.
+The views in views/ are still release 1.0's, whose LEF has the old clock pins, and main's sign-off configuration leaves them out of its rebuilt check until views are rebuilt from a signed-off build.
 
-Other changes on main since release 1.0, none of them yet through a full flow:
+The causes of both misses are found, and main has a fix for each that no clean run has yet been through:
 
+- Skew: the registers behind the two u_pending_gate clock gates sit 1.0 ns below their gate, against about 0.65 ns for most gates, because the tree builder gave their 64 registers 16 leaf buffers behind a split. Commit 6674581 hangs the gates more than one buffer stage deeper than the median gate from a buffer of their own at the trunk's end. At global route (global-route parasitics, slow), clk_core's latest register goes from 2.623 to 2.335 ns and its skew from 0.672 to 0.559 ns, and clk_test's latest in shift from 2.642 to 2.354 ns.
+- Clock slew: the final ECO round's test clock plan put its delay buffers at the obs and reg muxes, so the first buffer of each took the far end of a long wire that one sg13g2_buf_8 drives to both muxes. The fix is not on main yet.
+
+Other changes on main since release 1.0 (those to the flow and checks were all in the clean run of eec6b6f):
+
+- The flow extracts with the via resistances that the kit's technology LEF states, and the ECO rounds, the test clock plan and the views read each corner's capacitance scale, as the sign-off command does. The platform's 2 ohms a via and the one unscaled extraction had let the final ECO round stop at +0.431 ns where sign-off read +0.004 ns (working build of commit a82bee8); in the clean run the round repaired to +0.400 ns, and sign-off read +0.144 ns.
 - The own clock checks and the alignment window read the sign-off command's parasitics of each corner; on release 1.0 that moved clk_core's latest register at slow from 2.440 to 2.504 ns (runs/2026-12-25-clock-checks-signoff-parasitics.rst).
 - The constraints limit every clock's transition to 0.3 ns, and the clock slew check judges every pin of each tree against it.
 - Placement sizes up size-1 registers on loads over 80 fF and buffers memory inputs over 0.4 ns of slew at their pins. The worst func setup path of release 1.0 began at a size-1 scan flop on 181 fF, which no repair saw as a violation.
@@ -141,7 +152,7 @@ Not run on the release's GDS: the kit's extra rule decks, which were clean on th
 
 The views are built by `make views`, which `make signoff` runs after the flow, and go to build/views: GDS, abstract LEF, netlists with and without supply pins, SPEF at each corner, an SDC for each mode with every value resolved, func-mode Liberty at slow, typical and fast with port budgets, and the read-back report.
 `make views VIEWS_DB=folder` builds them from another final database without running the flow.
-views/ holds the LEF and Liberty of the release, which the sign-off command's rebuilt check holds to the ones just built.
+views/ holds the LEF and Liberty of release 1.0. The sign-off configuration of release 1.0 holds them to the ones just built with its rebuilt check; main's leaves them out until views are rebuilt from a signed-off build of its flow, since the PLL clock pins have moved.
 The integration notes (doc/integration.rst) give the outline, pins, power feed, clocks, budgets, resets, scan, exceptions and what was estimated.
 
 `make signoff` rebuilds everything from a clean checkout: the clean sign-off took 13,892 s on eight threads.
