@@ -138,6 +138,23 @@ proc delay_pin {iterm stages master_name} {
   }
 }
 
+# Delay a clock pin by buffers that stand at its net's driver
+# The last buffer then drives the pin's wire alone. Stood at the pin, the first buffer took the far end of the wire: at the far ends of the test clock's two long branches to the obs and reg muxes its input read 0.319 and 0.302 ns against the 0.3 ns clock transition limit (shift, slow, clean build of commit eec6b6f).
+proc delay_pin_at_driver {iterm stages master_name} {
+  set location {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set location [[$other getInst] getLocation]
+    }
+  }
+  if {[llength $location] != 2} {
+    error "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driving cell on its net"
+  }
+  for {set i 0} {$i < $stages} {incr i} {
+    [buffer_before $iterm $master_name] setLocation {*}$location
+  }
+}
+
 # Delay a whole clock at its port
 proc delay_root {clock_name master_name} {
   set port_net [[$::block findBTerm $clock_name] getNet]

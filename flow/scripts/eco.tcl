@@ -155,7 +155,7 @@ if {$final_round} {
   set plan [open $::env(FLOW_DIR)/$::env(ECO_TEST_CLOCK_PLAN)]
   foreach {domain stages} [read $plan] {
     if {$stages > 0} {
-      delay_pin [[$block findInst u_clocks.u_${domain}_mux.u_cell] findITerm A1] $stages sg13g2_buf_8
+      delay_pin_at_driver [[$block findInst u_clocks.u_${domain}_mux.u_cell] findITerm A1] $stages sg13g2_buf_8
     }
   }
   close $plan
