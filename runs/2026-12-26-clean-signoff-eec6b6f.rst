@@ -173,3 +173,8 @@ Clock slew: the test clock's long branches
 clkdelay_5 and clkdelay_7 are the first buffers of the final round's test clock plan in front of the obs and reg muxes (4 stages each).
 Both are driven by one repair buffer, wire7603 (sg13g2_buf_8), whose net runs to the south mux at (1468, 26) and to the east mux at (2283, 325).
 The plan put each chain at its mux, so each chain's first buffer took the far end of a long shared wire, and its input reads more than the mux's own pin did.
+
+Commit 21f7592 puts the plan's buffers at the driver of the mux pin's net instead (delay_pin_at_driver in flow/scripts/clock_tools.tcl), so that the last buffer of each chain drives its mux's wire alone.
+The final round was rerun with it on this run's shift-round database (5_3_eco_shift.odb, four threads), the result extracted with the flow's extraction and read with the slow corner's 1.12 capacitance scale, and the clock slew and clock tree checks run on it at slow:
+every clk_test pin in shift is within 0.3 ns (worst 0.294 ns, at clkbuf_0 of u_solver.g_unit[0].u_rotation.pending_clk, which is clk_core's worst in func too), and the skew is 0.654 ns as before, since that round does not touch the tree.
+The typical and fast corners, and the other checks, were not run on that rerun.
