@@ -24,7 +24,7 @@ The views in views/ are still release 1.0's, whose LEF has the old clock pins, a
 
 The causes of both misses are found, and main has a fix for each that no clean run has yet been through:
 
-- Skew: the registers behind the two u_pending_gate clock gates sit 1.0 ns below their gate, against about 0.65 ns for most gates, because the tree builder gave their 64 registers 16 leaf buffers behind a split. Commit 6674581 hangs the gates more than one buffer stage deeper than the median gate from a buffer of their own at the trunk's end. At global route (global-route parasitics, slow), clk_core's latest register goes from 2.623 to 2.335 ns and its skew from 0.672 to 0.559 ns, and clk_test's latest in shift from 2.642 to 2.354 ns.
+- Skew: the registers behind the two u_pending_gate clock gates sit 1.0 ns below their gate, against about 0.65 ns for most gates, because the tree builder gave their 64 registers 16 leaf buffers behind a split. Commit 6674581 hangs the gates more than one buffer stage deeper than the median gate from a buffer of their own at the trunk's end. At global route (global-route parasitics, slow), clk_core's latest register goes from 2.623 to 2.335 ns and its skew from 0.672 to 0.559 ns, and clk_test's latest in shift from 2.642 to 2.354 ns. In a clean run of that commit, routed and through its func ECO round, clk_core's latest register reads 2.294 ns and its skew 0.529 ns at slow on the sign-off extraction's reading (run record, Skew).
 - Clock slew: the final ECO round's test clock plan put its delay buffers at the obs and reg muxes, so the first buffer of each took the far end of a long wire that one sg13g2_buf_8 drives to both muxes. Commit 21f7592 puts the buffers at the net's driver, so that the last of each chain drives its mux's wire alone. The final round rerun with it on the clean run's shift-round database left every clk_test pin within 0.3 ns in shift at slow (worst 0.294 ns, at the pending gate's root buffer), with the sign-off extraction's reading; the skew there stays 0.654 ns, since that round does not touch the tree.
 
 Other changes on main since release 1.0 (those to the flow and checks were all in the clean run of eec6b6f):
