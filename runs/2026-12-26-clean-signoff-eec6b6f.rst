@@ -169,7 +169,7 @@ A clean run of commit 6674581 was started and had not finished when this record 
 Its database after the func ECO round (5_3_eco_func.odb, routed), extracted by the flow and read with the slow corner's 1.12 capacitance scale, gives in the clock tree and clock slew checks at slow:
 clk_core latest 2.294 ns (u_align.u_divider.quotient[6]), earliest 1.765 ns, skew 0.529 ns, mean 1.955 ns; every clock pin within 0.3 ns (worst 0.285 ns).
 clk_test in shift has its latest register at 2.312 ns and its earliest at 1.462 ns (u_regport.held_data[10], behind the reg mux), 0.851 ns of skew, which the final round's test clock plan is there to take up and had not yet run.
-That run carries the slew fix below only in the form before it, so it cannot be the release either.
+That run does not carry the slew fix below, so it cannot be the release either.
 
 Clock slew: the test clock's long branches
 ------------------------------------------
