@@ -25,6 +25,14 @@ module align_unit (
   output logic [8:0]  aligned_first,
   output logic [8:0]  aligned_last,
 
+  // The same values as the register file shows them, loaded once when the alignment ends
+  output logic signed [6:0] result_peak_lag,
+  output logic [15:0] result_peak_fraction,
+  output logic [15:0] result_gain_i,
+  output logic [15:0] result_gain_q,
+  output logic [8:0]  result_aligned_first,
+  output logic [8:0]  result_aligned_last,
+
   input  logic        aligned_read,
   input  logic [8:0]  aligned_address,
   output logic [31:0] aligned_data,
@@ -674,6 +682,37 @@ module align_unit (
     .sum1       (sum1),
     .scaled     (scaled)
   );
+
+  // Hold the results for the register file
+  // The working registers above clear at the start and load piece by piece,
+  // so the register file reads this copy, which loads in the FINISH cycle,
+  // together with done, when every working value is final.
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (phase == FINISH),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      result_peak_lag <= '0;
+      result_peak_fraction <= '0;
+      result_gain_i <= '0;
+      result_gain_q <= '0;
+      result_aligned_first <= '0;
+      result_aligned_last <= '0;
+    end else begin
+      result_peak_lag <= peak_lag;
+      result_peak_fraction <= peak_fraction;
+      result_gain_i <= gain_i;
+      result_gain_q <= gain_q;
+      result_aligned_first <= aligned_first;
+      result_aligned_last <= aligned_last;
+    end
+  end
 
   // Report the outcome
   always_ff @(posedge clk or negedge rst_n) begin

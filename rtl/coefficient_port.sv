@@ -2,7 +2,7 @@
 
 module coefficient_port (
   input  logic        core_clk,
-  // The store and the transfer flag reset on the clock
+  // The store, the strobes and the transfer flag reset on the clock
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst_n,
   input  logic        tx_clk,
@@ -125,11 +125,7 @@ module coefficient_port (
     if (!tx_rst_n) begin
       port_state <= PORT_WAIT_LOW;
       next_index <= '0;
-      coef_valid <= 1'b0;
-      coef_swap <= 1'b0;
     end else begin
-      coef_valid <= launch;
-      coef_swap <= swap;
       if (!publish) begin
         port_state <= PORT_IDLE;
         next_index <= '0;
@@ -150,6 +146,21 @@ module coefficient_port (
           end
         endcase
       end
+    end
+  end
+
+  // Drive the strobes
+  // Reset on the clock, as transfer_done is: a word or a swap launched on the
+  // edge at which the related reset asserts is shown for the whole cycle, and
+  // the swap is then reported as done, where a clear through RESET_B would
+  // cut it to a runt just after the edge.
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      coef_valid <= 1'b0;
+      coef_swap <= 1'b0;
+    end else begin
+      coef_valid <= launch;
+      coef_swap <= swap;
     end
   end
 

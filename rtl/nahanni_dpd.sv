@@ -137,6 +137,12 @@ module nahanni_dpd
   logic [15:0] gain_q;
   logic [8:0]  aligned_first;
   logic [8:0]  aligned_last;
+  logic signed [6:0] result_peak_lag;
+  logic [15:0] result_peak_fraction;
+  logic [15:0] result_gain_i;
+  logic [15:0] result_gain_q;
+  logic [8:0]  result_aligned_first;
+  logic [8:0]  result_aligned_last;
   logic        aligned_read;
   logic [8:0]  aligned_address;
   logic [31:0] aligned_data;
@@ -261,12 +267,12 @@ module nahanni_dpd
     .status_obs_in_reset  (obs_in_reset),
     .status_refits        (refits),
     .status_published     (published),
-    .status_peak_lag      (peak_lag),
-    .status_peak_fraction (peak_fraction),
-    .status_gain_i        (gain_i),
-    .status_gain_q        (gain_q),
-    .status_aligned_first (aligned_first),
-    .status_aligned_last  (aligned_last),
+    .status_peak_lag      (result_peak_lag),
+    .status_peak_fraction (result_peak_fraction),
+    .status_gain_i        (result_gain_i),
+    .status_gain_q        (result_gain_q),
+    .status_aligned_first (result_aligned_first),
+    .status_aligned_last  (result_aligned_last),
     .status_solve_cycles  (solve_cycles),
     .window_open          (window_open),
     .window_read          (window_read),
@@ -444,6 +450,12 @@ module nahanni_dpd
     .gain_q            (gain_q),
     .aligned_first     (aligned_first),
     .aligned_last      (aligned_last),
+    .result_peak_lag      (result_peak_lag),
+    .result_peak_fraction (result_peak_fraction),
+    .result_gain_i        (result_gain_i),
+    .result_gain_q        (result_gain_q),
+    .result_aligned_first (result_aligned_first),
+    .result_aligned_last  (result_aligned_last),
     .aligned_read      (aligned_read),
     .aligned_address   (aligned_address),
     .aligned_data      (aligned_data),

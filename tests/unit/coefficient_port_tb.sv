@@ -149,6 +149,7 @@ module coefficient_port_tb;
   int   swaps_seen = 0;
   int   targeted_frame = -1;
   int   swap_edge = -1;
+  logic tx_rst_last = 1'b0;
 
   always @(posedge tx_clk) begin
     bit expect_swap;
@@ -157,7 +158,10 @@ module coefficient_port_tb;
     frame_log[tx_edge] = act_frame;
     publish_log[tx_edge] = publish;
 
-    if (!tx_rst_n) begin
+    // A word or a swap launched at the edge at which the reset asserts is
+    // shown for the whole cycle, so the first edge in reset checks it as
+    // usual; from the second edge on the port must be quiet.
+    if (!tx_rst_n && !tx_rst_last) begin
       next_word = 0;
       set_complete = 1'b0;
       swapped = 1'b0;
@@ -208,7 +212,16 @@ module coefficient_port_tb;
         swapped = 1'b0;
         stale = 1'b0;
       end
+
+      // The first edge in reset ends the transfer
+      if (!tx_rst_n) begin
+        next_word = 0;
+        set_complete = 1'b0;
+        swapped = 1'b0;
+        stale = 1'b1;
+      end
     end
+    tx_rst_last = tx_rst_n;
 
     // Drive coef_ready
     if (ready_mode == 1) begin
