@@ -724,7 +724,7 @@ Not run and estimated
 
 The block is signed off: the sign-off command's verdict on the clean build of commit 2f9eecb is SIGNOFF PASS, and the project's own checks, the scan shift test and the reset check pass.
 The items below were left out of that run or rest on an estimate.
-The model of the QR solver misses its accuracy target on four of eight random draws (worst coefficient error -37.0 dB against -40 dB); this does not change the block's interface or timing, and the README lists it as an open item.
+The QR solver misses its accuracy target on 32 of 68 random draws of the workload's signal and noise (worst coefficient error -28.9 dB against -40 dB, bit-exact model, python3 model/accuracy.py); this does not change the block's interface or timing, and the README lists it as an open item.
 
 .. list-table::
    :header-rows: 1

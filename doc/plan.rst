@@ -341,7 +341,7 @@ Accuracy
 The fixed-point solve is compared with a double-precision least-squares solve of the same rows on the model amplifier (model/accuracy.py).
 The target is a coefficient error of at most -40 dB relative to the double-precision coefficients.
 On the workload case the error is -43.4 dB, and the predistorter output built from the fixed-point coefficients differs from the double-precision one by -85.6 dB.
-On eight other draws of the same signal and noise the coefficient error lies between -48.1 and -37.0 dB, and four draws miss the target.
-The basis's condition number is 1,400 to 2,700 on these draws, so the error sits in directions that the data barely excites and that hardly change the output.
-``python3 model/accuracy_budget.py`` splits the error by stage (see Accuracy under Reference model): the 16-bit high parts of the factor elements, taken at the norm of the whole factor row, set the miss, at -34.8 dB alone on the worst draw, while back-substitution adds about -73 dB and the coefficient port's Q2.14 format about -81 dB.
+On 68 other draws of the same signal and noise (seeds 1 to 68) the coefficient error lies between -52.1 and -28.9 dB with a median of -40.5 dB, and 32 of the 68 draws miss the target.
+The basis's condition number is 800 to 2,700 on these draws, so the error sits in directions that the data barely excites and that hardly change the output.
+``python3 model/accuracy_budget.py`` splits the error by stage on the workload case and seeds 1 to 8 (see Accuracy under Reference model): the 16-bit high parts of the factor elements, taken at the norm of the whole factor row, set the miss, at -34.8 dB alone on seed 6, the worst of those nine draws, while back-substitution adds about -73 dB and the coefficient port's Q2.14 format about -81 dB.
 The miss is listed in signoff/pending.

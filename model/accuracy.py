@@ -15,6 +15,7 @@ from refit import Engine
 from waveform import quantize, to_complex
 
 COEFFICIENT_TARGET_DB = -40.0
+OTHER_DRAWS = 68
 ROW_SCALE = 2.0 ** 23
 COEFFICIENT_SCALE = 2.0 ** 14
 
@@ -172,7 +173,7 @@ def main():
     print()
     print("solving other draws of the workload signal and noise", flush=True)
     spread = []
-    for seed in range(1, 9):
+    for seed in range(1, OTHER_DRAWS + 1):
         engine = Engine()
         other = next(workload(engine, seed))
         engine.refit(other.act, other.obs, other.config)

@@ -214,11 +214,11 @@ The double-precision reference repeats the refit with the same lag range, parabo
 The 0.023-sample difference from the loop's delay is the bias of the parabolic fraction, which the fixed-point and double-precision refits share.
 The NMSE of -41.0 dB is set by the 40 dB SNR of the observation.
 
-The script also solves eight other draws of the workload's signal and noise (seeds 1 to 8).
-Their coefficient errors range from -48.1 dB to -37.0 dB, and four of the eight lie above -40 dB, so the command reports a failure.
-Their basis condition numbers lie between 1,368 and 2,673.
+The script also solves 68 other draws of the workload's signal and noise (seeds 1 to 68), in about half a minute.
+Their coefficient errors range from -52.1 dB to -28.9 dB (seed 26) with a median of -40.5 dB, and 32 of the 68 lie above -40 dB, so the command reports a failure.
+Their basis condition numbers lie between 814 and 2,673.
 
-``python3 model/accuracy_budget.py`` splits the coefficient error by stage on all nine draws, in under half a minute with a process a draw.
+``python3 model/accuracy_budget.py`` splits the coefficient error by stage on the workload case and seeds 1 to 8, in under half a minute with a process a draw.
 It rebuilds the solver's fold with every width of ``model/solver.py`` as a parameter, checks that the nominal widths give the model's coefficients bit for bit on every draw, and makes one stage exact at a time by giving it so many more bits that its rounding no longer shows.
 A stage alone is the error with every other stage exact; back-substitution is measured on the factor of the nominal fold, and the port as the Q2.14 rounding of the double-precision solution.
 The errors of the stages are not independent and partly cancel, so they do not add exactly: making one stage exact can make a single draw worse by a few dB.
@@ -288,7 +288,7 @@ With the change, each off-diagonal factor element gives its high and low parts, 
 An element's norm is never below its row's, so the bounds E' and F'j and the least combine shift of 7 still hold, and the diagonal, the vectoring and back-substitution keep the row's norm.
 The nine draws then give -51.1, -46.9, -45.1, -52.0, -44.3, -55.2, -46.0, -52.1 and -47.5 dB (the workload case, then seeds 1 to 8), so every draw meets the target, the worst by 4.3 dB on seed 4, with a median of -47.5 dB.
 The factor operands alone fall to -51.3 dB on their worst draw and -56.5 dB median, below the mantissas and c and s.
-On 60 further draws, seeds 9 to 68, which the check does not run, the block as built misses on 28 (worst -28.9 dB) and the change on none (worst -41.3 dB, median -48.0 dB); the synthetic rows of model/solver_check.py stay between -57.6 and -63.2 dB.
+On seeds 9 to 68, which model/accuracy.py runs for the block as built only, the block misses on 28 (worst -28.9 dB) and the change on none (worst -41.3 dB, median -48.0 dB); the synthetic rows of model/solver_check.py stay between -57.6 and -63.2 dB.
 
 The RTL change is not small.
 In each rotation unit the factor word goes from the bank's read register through the shift by the row's norm straight into the operand registers of the s R products, and that path was the worst setup path of the second routed pass (+0.149 ns at the slow corner, context_1 to operand_b[37]).

@@ -76,7 +76,7 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 | Size | about 33,000 cells planned; sign-off ceiling | sign-off size passed: 81,510 logic cells against 99,000 (see below) | same run |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | sign-off coverage, same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20; the five survivors are discussed in doc/verification.rst | sign-off mutants, same run |
-| Fixed-point accuracy | coefficient error at most -40 dB | -43.4 dB on the workload case; four of eight other draws miss (worst -37.0 dB); the budget by stage is `python3 model/accuracy_budget.py` (open) | `python3 model/accuracy.py` |
+| Fixed-point accuracy | coefficient error at most -40 dB | -43.4 dB on the workload case; 32 of 68 other draws miss (worst -28.9 dB, seed 26); the budget by stage is `python3 model/accuracy_budget.py` (open) | `python3 model/accuracy.py` |
 
 The block is larger than planned.
 Most of the growth is in the QR solver's block-floating-point datapath (about 27,000 cells and 7,200 flops besides its multipliers, against 12,500 cells planned for the whole solver), and the fifteen 16x16 multipliers take about 20,000 cells, since this kit has no full-adder cell.
@@ -147,7 +147,7 @@ Release 1.0 is commit 4e98e0b: the RTL frozen at commit 952aeb3, the flow and co
 `signoff run signoff/nahanni_dpd.toml --release` on the database of the clean sign-off gave SIGNOFF PASS, with 31 checks passed, the lock of the specification's limits, the committed views and the recorded figures among them (runs/2026-12-25-release.rst).
 
 Closed: every check of the sign-off command, with setup and hold met in both modes at every corner, no electrical miss, clean LVS, antennas, routing and main and wells decks, and the goals for the outline and the solve time; and every own check, the scan shift test and the reset check.
-Open: the fixed-point accuracy of the QR solver, four of eight random draws above -40 dB of coefficient error (worst -37.0 dB), listed in signoff/pending with its cause and the unmerged fix.
+Open: the fixed-point accuracy of the QR solver, 32 of 68 random draws above -40 dB of coefficient error (worst -28.9 dB), listed in signoff/pending with its cause and the unmerged fix.
 Not run on the release's GDS: the kit's extra rule decks, which were clean on the GDS of the clean build of commit 4bcd6bb with the same routing before the ECO.
 
 The views are built by `make views`, which `make signoff` runs after the flow, and go to build/views: GDS, abstract LEF, netlists with and without supply pins, SPEF at each corner, an SDC for each mode with every value resolved, func-mode Liberty at slow, typical and fast with port budgets, and the read-back report.
