@@ -748,7 +748,7 @@ The QR solver misses its accuracy target on 32 of 68 random draws of the workloa
    * - Scan
      - Shift only, with no capture test, ATPG patterns or fault coverage
    * - Clock slew
-     - Checked at the typical corner only, against 150 ps
+     - Every pin of each clock tree is checked against the constraints' 0.3 ns transition limit in both modes at slow, typical and fast (make signoff-own). Open: two clk_test pins read 0.319 and 0.302 ns in shift at slow in the clean run of commit eec6b6f, listed in signoff/pending
    * - Clock domain crossings in shift
      - Not searched, because shift mode only shifts the chains
    * - Views read-back

@@ -32,7 +32,7 @@ Every input is registered at the boundary and every output comes from a register
      - in
      - 1
      -
-     - Observation clock, 60 MHz, forwarded by the receiver with its data, asynchronous
+     - Observation clock, 60 MHz, forwarded by the receiver with its data, at the actuator's sample rate (the frequency of clk_tx within 100 ppm), any phase
    * - clk_reg
      - in
      - 1
@@ -195,11 +195,11 @@ Capture
 
 The actuator capture takes the 512 samples that have act_valid high, starting with the clk_tx edge at which act_trigger is sampled high: the sample of that edge is stored at address 0 if act_valid is high with it.
 The observation capture starts two to three clk_obs cycles later and takes the next 512 samples that have obs_valid high.
-If the observation side acknowledges the start 16 or more clk_core cycles after the trigger (clk_obs stopped at the trigger and running again later), its capture would be shifted in time, so it is not accepted and the refit ends as a capture timeout.
+If the observation side acknowledges the start 18 or more clk_core cycles after the clk_tx edge that samples act_trigger (clk_obs stopped at the trigger and running again later), its capture would be shifted in time, so it is not accepted and the refit ends as a capture timeout.
 Samples are stored at addresses 0 to 511 in the order received.
 A trigger while the engine is not armed, or while a capture is running, is ignored.
 
-The capture must complete within TIMEOUT clk_core cycles of the trigger, else the refit ends with result 5 (capture timeout).
+Counted in clk_core cycles from the clk_tx edge that samples act_trigger, the last actuator sample must be sampled by cycle TIMEOUT - 2 and the last observation sample before cycle TIMEOUT - 4, else the refit ends with result 5 (capture timeout).
 After a timeout, or any other end of a refit, the observation side must acknowledge the cancellation before the engine arms again.
 If clk_obs is stopped at that time, the engine stays in phase CANCEL and ignores triggers until clk_obs runs again or rst_obs_n is asserted.
 An observation capture that finishes late can therefore never be taken for a later one.
@@ -257,6 +257,7 @@ Register port
 The register port uses a four-phase handshake.
 The processor raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds them until reg_ack rises.
 reg_ack stays high until reg_req falls, and then falls.
+reg_ack rises within 10 clk_reg cycles of reg_req and falls within 2 cycles after reg_req falls, except while clk_core is in reset.
 reg_rdata is valid while reg_ack is high.
 The next request may start once reg_ack is low.
 The port carries one request at a time.
@@ -319,7 +320,7 @@ Reads of unmapped addresses return 0; writes to them and to read-only registers 
      - TIMEOUT
      - RW
      - 0x4000
-     - [15:0] clk_core cycles from the trigger to both captures complete
+     - [15:0] capture limit in clk_core cycles from the clk_tx edge that samples act_trigger (see Capture)
    * - 0x009
      - WINDOW_SELECT
      - RW
@@ -344,7 +345,7 @@ Reads of unmapped addresses return 0; writes to them and to read-only registers 
      - SOLVE_CYCLES
      - RO
      - 0
-     - clk_core cycles of the last solve, from the first row element to the last coefficient
+     - clk_core cycles of the last solve, from the first row element to the last coefficient; reads 0 when a solve starts and counts while it runs; an ill-conditioned solve counts to its end
    * - 0x014
      - REFIT_COUNT
      - RO
@@ -415,7 +416,7 @@ Requests that meet
    * - Register access while clk_core is in reset
      - Held, and carried out after the reset ends; a write then lands on the reset value
    * - Register access while clk_reg is in reset
-     - Not accepted; reg_ack stays low
+     - Not accepted; reg_ack stays low. A reg_req still high when rst_reg_n is released starts a new access
    * - rst_reg_n asserted during an access
      - The access may or may not take effect in clk_core; the order is free
 

@@ -39,7 +39,7 @@ Configuration registers are sampled at the trigger, so a write during a refit ac
      - under 200, plus the wait for the frame
 
 A snapshot register sets 16 to 448 rows.
-A full refit takes about 1.1 ms, well inside the few milliseconds that the amplifier's drift allows.
+A full refit takes about 1.2 ms, well inside the few milliseconds that the amplifier's drift allows.
 
 Units
 -----
@@ -211,7 +211,7 @@ Clocks and resets
    * - clk_obs
      - observation receiver, with its data
      - 16.667
-     - asynchronous
+     - asynchronous, any phase, at the actuator's sample rate (the frequency of clk_tx within 100 ppm)
      - south edge, among the obs_ pins
    * - clk_reg
      - control processor

@@ -151,7 +151,7 @@ The timeout is counted in clk_core cycles from the rising edge at which the phas
 If the completion (``act_done``, ``obs_ack`` and ``obs_done`` all high) is sampled at edge k after it, for k from 1 to TIMEOUT, the refit goes on to ALIGN.
 Otherwise the refit ends with result 5 at edge TIMEOUT.
 A TIMEOUT of 0 behaves as 1.
-Note that ``capture_triggered`` reaches ``u_control`` a few cycles after act_trigger at the pin, so the limit seen from the pin is a few cycles longer.
+Note that the limit seen from the pins is shorter. ``capture_triggered`` reaches ``u_control`` 3 clk_core cycles after the clk_tx edge that samples act_trigger, and ``act_done`` 5 cycles after the edge that samples the last actuator sample, so that sample must come by cycle TIMEOUT - 2 from the trigger edge. The observation side's done level also crosses a synchronizer, so its last sample must be sampled before cycle TIMEOUT - 4.
 
 Cancel and arming
 ~~~~~~~~~~~~~~~~~
