@@ -98,9 +98,9 @@
       "+test=workload",
       "+test=short",
       "+test=mode_sequence",
-      "+test=registers",
+      "+test=registers+align_registers",
       "+test=errors",
-      "+test=swap",
+      "+test=swap+swap_reset",
       "+test=resets",
       "+test=crossing_resets",
       "+test=obs_stall",

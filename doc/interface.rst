@@ -438,7 +438,7 @@ After power-up all four resets are asserted together.
      - Registers, coefficient store (pass-through) and equalizer taps return to their reset values; any refit is abandoned
      - The capture and any publish stop at the next clk_tx edge, with no swap; a register access in flight completes after the reset
    * - rst_tx_n
-     - The actuator capture and any publish stop; coef_valid and coef_swap are low
+     - The actuator capture and any publish stop. A word or a swap launched at the second clk_tx edge after rst_tx_n falls is shown for its whole cycle, and coef_valid and coef_swap are low from the third edge
      - A refit in progress ends with result 6 once its current unit has finished; the engine arms again after the reset if enabled
    * - rst_obs_n
      - The observation capture stops

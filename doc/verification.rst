@@ -48,6 +48,7 @@ Runs
 ----
 
 Each run below is one entry of ``tb/runs.txt``, which the design file's bench takes as its plusargs.
+The bench takes at most twelve entries, so an entry can name several tests joined by ``+``, which run one after another in that order.
 Every run uses the 16-row case ``short`` except where the table says otherwise.
 The twelve runs take about 32 s together on the RTL, as signoff's bench check counts them.
 
@@ -63,12 +64,12 @@ The twelve runs take about 32 s together on the RTL, as signoff's bench check co
      - Two refits, the first with every window word checked. The second has gaps, bursts of back-pressure, dense frames, a trigger cycle that carries sample 0 and a second trigger during the capture. A trigger while the engine is idle must change nothing, and clearing enable during a refit must let the refit and its publish finish and then leave the engine idle.
    * - ``+test=mode_sequence``
      - The three steps of mode_sequence (normal, post-filter, normal) without a reset in between. Every published set must hold all 32 current words. CONTROL and ROWS are rewritten during each refit, which must still finish with the mode and the row count it started with. The post-filter step writes an epoch count of 0, which must act as 1.
-   * - ``+test=registers``
-     - Reset values, the read-write fields with all ones, a pattern and zero, ROWS clamping at 16 and 448, writes to read-only registers, unmapped addresses that read 0 and alias nothing, window reads of 0 while the engine is armed and during a capture, and the pass-through store after reset and after a core reset.
+   * - ``+test=registers+align_registers``
+     - Reset values, the read-write fields with all ones, a pattern and zero, ROWS clamping at 16 and 448, writes to read-only registers, unmapped addresses that read 0 and alias nothing, window reads of 0 while the engine is armed and during a capture, and the pass-through store after reset and after a core reset. Then two refits back to back, in which STATUS, PEAK, GAIN and ALIGNED_RANGE are read in turn, as fast as the port allows, from the trigger until the refit leaves ALIGN (about 1,100 reads a refit). Every read must give the value from before the refit or the refit's final one.
    * - ``+test=errors``
      - end_peak and noise_only (448 rows), each after a core reset, with result, PEAK, GAIN, ALIGNED_RANGE, the profile, the store and the counters against the model and nothing published. It then runs a published refit, a capture with no observation samples, which must end with result 5 and leave PEAK, GAIN and ALIGNED_RANGE as they were, and zeros (448 rows), which must end with result 2, keep the store and clear GAIN and ALIGNED_RANGE, and a refit shows that the engine arms again. A last refit of ill_conditioned, with result 4 and nothing published, whose aligned range starts higher, must leave the aligned words below its range as the previous refit wrote them; it reads every window word. zeros and ill_conditioned run only there, where they follow a published refit, and not also from a core reset.
-   * - ``+test=swap``
-     - The last word of the set is released by a single coef_ready pulse, and the frame is placed around it, so that in four refits the last word is launched at E0, at E1, at E2 and one edge before E0. A refit with frames every one to six cycles under 30% ready, and one whose set waits several hundred cycles for its frame, follow.
+   * - ``+test=swap+swap_reset``
+     - The last word of the set is released by a single coef_ready pulse, and the frame is placed around it, so that in four refits the last word is launched at E0, at E1, at E2 and one edge before E0. A refit with frames every one to six cycles under 30% ready, and one whose set waits several hundred cycles for its frame, follow. Then, with coef_ready high and the frame sampled at F+31 (edges counted from F, the edge of word 0), rst_tx_n falls for 200 ns in seven refits: half a cycle after F+29, 0.05, 0.5 and 0.95 of a cycle after F+30, and half a cycle after F+31, F+32 and F+33. Each refit must either show the swap at a clk_tx edge and end with result 1 and REFIT_COUNT[31:16] raised by one, or show no swap and end with result 6 and the count unchanged.
    * - ``+test=resets``
      - Each reset alone for 200 ns in mid-capture (each followed by a capture that must be complete and fresh), in mid-align and in mid-publish, with result 6 for rst_tx_n and rst_obs_n, reset values after rst_core_n, and no swap after a cut publish. rst_reg_n during a write and during a request, STATUS bits 8 and 9 while a partner is in reset, a trigger during rst_tx_n that must be ignored, and all four resets together at a random point of a refit, followed by a refit against the model. Every reset is followed by a register access in the first clk_reg cycle after its release.
    * - ``+test=crossing_resets``
@@ -125,7 +126,7 @@ The kit's cell models and the SRAMs' behavioural models are used as shipped.
 
 Before the simulation, ``tests/reset/reset_registers.py`` elaborates the RTL in Yosys and lists every register with an asynchronous reset, by the internal reset that clears it.
 The testbench requires each of them to be known after the edges given in the table, and again 1 ns before the release, when the four internal resets must also still be low.
-The counts are those of ``make test-reset`` at commit 272105d, and the bits are the widths of the nets checked.
+The counts are those of ``make test-reset`` at commit 83976b2, and the bits are the widths of the nets checked.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +136,11 @@ The counts are those of ``make test-reset`` at commit 272105d, and the bits are 
      - Reset
      - Unknown until
    * - clk_core, gated clocks included
-     - 196 (2089 bits)
+     - 202 (2162 bits)
      - core_rst_n, asserted on clk_core through two stages
      - the second clk_core edge, 12.5 ns
    * - clk_tx
-     - 13 (30 bits)
+     - 11 (28 bits)
      - tx_rst_n, asserted on clk_tx through two stages
      - the second clk_tx edge, 20.8 ns
    * - clk_obs
@@ -166,12 +167,13 @@ The warnings are harmless.
 In the layout every register starts with an arbitrary value, and the clk_core registers can act on theirs for at most those two clk_core edges (the clk_tx registers for two clk_tx edges), all of them inside the reset.
 Every register with a reset holds its reset value from 20.8 ns at the latest, 179 ns before the release.
 The outputs come from registers with a reset (coef_valid, coef_swap and a shown coefficient from 20.8 ns, reg_ack and reg_rdata from 12.5 ns), so no output shows the unknown state.
+coef_valid and coef_swap reset on the clock, and are known from the second clk_tx edge, as a copy of the testbench that prints them every nanosecond showed.
 scan_out is known throughout.
 
-The RTL also contains 345 registers (10437 bits) without a reset.
-107 of them are loaded with known values during the reset from registers with a reset in front of them, such as pipeline stages, the synchronizers into other domains and the coefficient port's words.
+The RTL also contains 347 registers (10439 bits) without an asynchronous reset.
+109 of them are loaded with known values during the reset from registers with a reset in front of them, such as pipeline stages, the synchronizers into other domains and the coefficient port's words.
 The other 238 are still unknown at the release, and 233 at the end of the test, since the test runs no refit.
-These were counted with a copy of the testbench that is not part of the repository.
+These were counted with a copy of the testbench that is not part of the repository at commit 272105d, with coef_valid and coef_swap, which have since moved to a reset on the clock, added to the counts.
 
 You can shorten the reset with ``+reset_ns=N``, for example ``bash tests/reset/run_reset_x.sh +reset_ns=3``.
 That run fails, with registers of every domain unknown after their edges and at the release, and with further warnings until the watchdog ends it.

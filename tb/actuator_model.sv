@@ -22,6 +22,7 @@ module actuator_model (
   input  int          frame_interval_min,
   input  int          frame_interval_max,
   input  int          probe_offset,
+  input  int          frame_word,
   input  int          cut_requests,
   input  logic        publish_allowed,
   input  logic [31:0] expected_set [32],
@@ -46,6 +47,7 @@ module actuator_model (
   localparam int FRAMES_NONE = 0;
   localparam int FRAMES_PERIODIC = 1;
   localparam int FRAMES_PROBE = 2;
+  localparam int FRAMES_AT_WORD = 3;
 
   // Probe states
   localparam int PROBE_WAIT = 0;
@@ -316,6 +318,8 @@ module actuator_model (
         frame_next = 1'b1;
       end
     end else if (frame_mode == FRAMES_PERIODIC && edge_count >= next_frame_edge) begin
+      frame_next = 1'b1;
+    end else if (frame_mode == FRAMES_AT_WORD && coef_valid === 1'b1 && int'(coef_index) == frame_word) begin
       frame_next = 1'b1;
     end
     if (frame_next) begin

@@ -70,6 +70,7 @@ module nahanni_dpd_tb;
   localparam int FRAMES_NONE = 0;
   localparam int FRAMES_PERIODIC = 1;
   localparam int FRAMES_PROBE = 2;
+  localparam int FRAMES_AT_WORD = 3;
 
   // Each reset is held for the specification's minimum
   localparam real RESET_NS = 200.0;
@@ -165,6 +166,7 @@ module nahanni_dpd_tb;
   int          frame_interval_min = 24;
   int          frame_interval_max = 96;
   int          probe_offset = 0;
+  int          frame_word = 29;
   int          cut_requests = 0;
   logic        publish_allowed = 1'b0;
   logic [31:0] expected_set [32];
@@ -196,6 +198,7 @@ module nahanni_dpd_tb;
     .frame_interval_min (frame_interval_min),
     .frame_interval_max (frame_interval_max),
     .probe_offset       (probe_offset),
+    .frame_word         (frame_word),
     .cut_requests       (cut_requests),
     .publish_allowed    (publish_allowed),
     .expected_set       (expected_set),
@@ -982,6 +985,54 @@ module nahanni_dpd_tb;
   int          option_rows_write = -1;
   logic        option_count_check = 1'b0;
   logic        option_window_probe = 1'b0;
+  logic        option_align_poll = 1'b0;
+
+  // Poll PEAK, GAIN and ALIGNED_RANGE from the trigger until the refit leaves ALIGN
+  // Every read must give the value from before the refit or its final one. A wrong value is reported
+  // when it first shows, because a register cleared for the whole of ALIGN would otherwise fill the log.
+  int          poll_reads = 0;
+  int          poll_align_reads = 0;
+  int          poll_wrong_reads = 0;
+
+  task automatic poll_alignment_registers(input logic [31:0] earlier [3], input logic [31:0] later [3]);
+    string names [3];
+    logic [31:0] shown [3];
+    logic [31:0] data;
+    logic [31:0] status_word;
+    int phase;
+    int result;
+    bit running;
+    realtime start;
+    names = '{"PEAK", "GAIN", "ALIGNED_RANGE"};
+    shown = earlier;
+    poll_reads = 0;
+    poll_align_reads = 0;
+    poll_wrong_reads = 0;
+    running = 1'b0;
+    start = $realtime;
+    forever begin
+      read_status(phase, result, status_word);
+      if (phase == PHASE_CAPTURE || phase == PHASE_ALIGN) running = 1'b1;
+      else if (running) return;
+      if ($realtime - start > 400000.0) begin
+        fail($sformatf("refit did not leave ALIGN within 400 us, STATUS %08h", status_word));
+        return;
+      end
+      for (int k = 0; k < 3; k++) begin
+        reg_read(ADDR_PEAK + 10'(k), data);
+        poll_reads++;
+        if (phase == PHASE_ALIGN) poll_align_reads++;
+        if (data !== earlier[k] && data !== later[k]) begin
+          poll_wrong_reads++;
+          if (data !== shown[k]) begin
+            fail($sformatf("%s read %08h with STATUS at phase %0d, neither %08h from before the refit nor %08h after it",
+                           names[k], data, phase, earlier[k], later[k]));
+          end
+        end
+        shown[k] = data;
+      end
+    end
+  endtask
 
   // Run one refit of the loaded case and check it against the model
 
@@ -1040,6 +1091,16 @@ module nahanni_dpd_tb;
 
     // Capture
     start_capture(option_with_observation);
+    if (option_align_poll) begin
+      logic [31:0] earlier [3];
+      logic [31:0] later [3];
+      earlier = '{peak_model, gain_model, range_model};
+      later = earlier;
+      if (expected_result >= RESULT_PUBLISHED && expected_result <= RESULT_ILL_CONDITIONED) begin
+        later = '{case_expect[EXPECT_PEAK], case_expect[EXPECT_GAIN], case_expect[EXPECT_RANGE]};
+      end
+      poll_alignment_registers(earlier, later);
+    end
 
     // Write during the refit, which must act only on the next one
     if (option_mode_write >= 0 || option_rows_write >= 0) begin
@@ -2263,103 +2324,283 @@ module nahanni_dpd_tb;
     if (words_seen != words_before) fail("coefficient words shown in test mode");
   endtask
 
+  // Poll PEAK, GAIN and ALIGNED_RANGE through ALIGN in back-to-back refits
+  // The second refit starts from non-zero values, so that a register cleared during ALIGN shows.
+  task automatic test_align_registers();
+    int result;
+    option_align_poll = 1'b1;
+    option_sample_windows = 1'b0;
+    load_case("short");
+    for (int refit = 1; refit <= 2; refit++) begin
+      run_refit(result);
+      $display("%0t align_registers: refit %0d, %0d reads of PEAK, GAIN and ALIGNED_RANGE, %0d in ALIGN, %0d wrong",
+               $time, refit, poll_reads, poll_align_reads, poll_wrong_reads);
+      if (poll_align_reads == 0) fail($sformatf("no read in ALIGN during refit %0d", refit));
+    end
+    option_align_poll = 1'b0;
+  endtask
+
+  // Time of the last swap sampled
+  realtime     swap_time = 0;
+
+  always @(posedge clk_tx) begin
+    if (coef_swap === 1'b1) swap_time = $realtime;
+  end
+
+  // Step the fall of rst_tx_n over the clk_tx cycles around the swap
+  // Edges are counted from F, the edge that launches word 0. With coef_ready always high, word 31 leaves
+  // at F+31, and the frame launched when word 29 is seen makes F+31 its E1 and F+32 its E2. rst_tx_n is
+  // sampled at the first edge after its fall and reaches the port's registers at the next one.
+  task automatic test_swap_reset();
+    int cycles [7];
+    real fractions [7];
+    string where;
+    string seen;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status_word;
+    logic post_filter;
+    realtime word_time;
+    real tx_period;
+    int phase;
+    int result;
+    int ended;
+    int swaps_before;
+    int published;
+    bit swapped;
+
+    cycles = '{29, 30, 30, 30, 31, 32, 33};
+    fractions = '{0.5, 0.05, 0.5, 0.95, 0.5, 0.5, 0.5};
+    tx_period = 2.0 * core_period;
+    ready_mode = READY_ALWAYS;
+    frame_mode = FRAMES_AT_WORD;
+    frame_word = 29;
+    option_sample_windows = 1'b0;
+    load_case("short");
+    post_filter = case_config[0][1];
+    foreach (cycles[k]) begin
+      where = $sformatf("rst_tx_n falling %0.2f of a cycle after F+%0d", fractions[k], cycles[k]);
+
+      // Arm, expecting the case's half of the set
+      write_config(1'b1);
+      wait_phase(PHASE_ARMED, 50000.0, where);
+      reg_read(ADDR_REFIT_COUNT, count_before);
+      for (int n = 0; n < 32; n++) begin
+        expected_set[n] = (n >= 16) == post_filter ? case_expect[EXPECT_STORE + n] : store_model[n];
+      end
+      publish_allowed = 1'b1;
+      swaps_before = swaps_seen;
+
+      // Find F at the first word seen, then assert rst_tx_n inside the chosen cycle
+      start_capture(1'b1);
+      @(posedge clk_tx iff coef_valid === 1'b1);
+      word_time = $realtime - tx_period;
+      repeat (cycles[k] - 1) @(posedge clk_tx);
+      #(fractions[k] * tx_period);
+      pulse_resets(RESET_TX, where);
+      wait_streams(60000.0);
+      obs_hold = 1'b0;
+
+      // Require a swap with result 1, or no swap with result 6
+      wait_refit_end(ended_model, 600000.0, post_filter, RESULT_PARTNER_RESET, ended);
+      read_status(phase, result, status_word);
+      reg_read(ADDR_REFIT_COUNT, count_after);
+      swapped = swaps_seen != swaps_before;
+      published = int'(count_after[31:16]) - int'(count_before[31:16]);
+      seen = swapped ? $sformatf("swap seen at F+%0d", int'((swap_time - word_time) / tx_period)) : "no swap seen";
+      $display("%0t swap_reset: %s: %s, result %0d, refits published %0d to %0d", $time, where, seen, result,
+               count_before[31:16], count_after[31:16]);
+      if (swapped && (result != RESULT_PUBLISHED || published != 1)) begin
+        fail($sformatf("%s with %s, but result %0d and %0d refits published", seen, where, result, published));
+      end
+      if (!swapped && (result != RESULT_PARTNER_RESET || published != 0)) begin
+        fail($sformatf("%s with %s, but result %0d and %0d refits published", seen, where, result, published));
+      end
+      ended_model++;
+      if (result == RESULT_PUBLISHED) published_model++;
+      check_counts(where);
+      for (int n = 0; n < 32; n++) store_model[n] = expected_set[n];
+      publish_allowed = 1'b0;
+    end
+    check_coefficients("after the rst_tx_n steps");
+  endtask
+
   // Run each test from a process of its own, which keeps each one's code apart
+  // A run may name several tests joined by '+', which then run one after another in that order
+  string       test_list [$];
   logic        test_started = 1'b0;
-  logic        test_finished = 1'b0;
+  int          tests_finished = 0;
+
+  function automatic int test_position(input string name);
+    foreach (test_list[k]) begin
+      if (test_list[k] == name) return k;
+    end
+    return -1;
+  endfunction
+
+  function automatic void split_test_names(input string text, output string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == "+") begin
+        names.push_back(text.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+  endfunction
 
   initial begin : run_workload
+    int position;
     wait (test_started);
-    if (test_name == "workload") begin
+    position = test_position("workload");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_workload();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_short
+    int position;
     wait (test_started);
-    if (test_name == "short") begin
+    position = test_position("short");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_short();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_mode_sequence
+    int position;
     wait (test_started);
-    if (test_name == "mode_sequence") begin
+    position = test_position("mode_sequence");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_mode_sequence();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_registers
+    int position;
     wait (test_started);
-    if (test_name == "registers") begin
+    position = test_position("registers");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_registers();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_errors
+    int position;
     wait (test_started);
-    if (test_name == "errors") begin
+    position = test_position("errors");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_errors();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_swap
+    int position;
     wait (test_started);
-    if (test_name == "swap") begin
+    position = test_position("swap");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_swap();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_resets
+    int position;
     wait (test_started);
-    if (test_name == "resets") begin
+    position = test_position("resets");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_resets();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_crossing_resets
+    int position;
     wait (test_started);
-    if (test_name == "crossing_resets") begin
+    position = test_position("crossing_resets");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_crossing_resets();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_obs_stall
+    int position;
     wait (test_started);
-    if (test_name == "obs_stall") begin
+    position = test_position("obs_stall");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_obs_stall();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_core_reset_access
+    int position;
     wait (test_started);
-    if (test_name == "core_reset_access") begin
+    position = test_position("core_reset_access");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_core_reset_access();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_test_clock
+    int position;
     wait (test_started);
-    if (test_name == "test_clock") begin
+    position = test_position("test_clock");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_test_clock();
-      test_finished = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin : run_random
+    int position;
     wait (test_started);
-    if (test_name == "random") begin
+    position = test_position("random");
+    if (position >= 0) begin
+      wait (tests_finished == position);
       test_random();
-      test_finished = 1'b1;
+      tests_finished++;
+    end
+  end
+
+  initial begin : run_align_registers
+    int position;
+    wait (test_started);
+    position = test_position("align_registers");
+    if (position >= 0) begin
+      wait (tests_finished == position);
+      test_align_registers();
+      tests_finished++;
+    end
+  end
+
+  initial begin : run_swap_reset
+    int position;
+    wait (test_started);
+    position = test_position("swap_reset");
+    if (position >= 0) begin
+      wait (tests_finished == position);
+      test_swap_reset();
+      tests_finished++;
     end
   end
 
@@ -2465,13 +2706,29 @@ module nahanni_dpd_tb;
     settings_done = 1'b1;
 
     power_up();
-    if (!(test_name inside {"workload", "short", "mode_sequence", "registers", "errors", "swap", "resets",
-                            "crossing_resets", "obs_stall", "core_reset_access", "random", "test_clock"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      test_finished = 1'b1;
+
+    // Check the names, then run the tests in turn
+    split_test_names(test_name, test_list);
+    foreach (test_list[k]) begin
+      if (!(test_list[k] inside {"workload", "short", "mode_sequence", "registers", "errors", "swap", "resets",
+                                 "crossing_resets", "obs_stall", "core_reset_access", "random", "test_clock",
+                                 "align_registers", "swap_reset"})) begin
+        fail($sformatf("unknown test %s", test_list[k]));
+        test_list.delete();
+        break;
+      end
+      if (test_position(test_list[k]) != k) begin
+        fail($sformatf("test %s named twice", test_list[k]));
+        test_list.delete();
+        break;
+      end
+    end
+    if (test_list.size() > 1 && test_position("test_clock") >= 0) begin
+      fail("test_clock runs in test mode and must run alone");
+      test_list.delete();
     end
     test_started = 1'b1;
-    wait (test_finished);
+    wait (tests_finished == test_list.size());
     #(2000.0);
     finish_bench();
   end

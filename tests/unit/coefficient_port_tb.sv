@@ -162,10 +162,6 @@ module coefficient_port_tb;
     // shown for the whole cycle, so the first edge in reset checks it as
     // usual; from the second edge on the port must be quiet.
     if (!tx_rst_n && !tx_rst_last) begin
-      next_word = 0;
-      set_complete = 1'b0;
-      swapped = 1'b0;
-      stale = 1'b1;
       if (coef_valid || coef_swap) fail("coefficient port active in reset");
     end else begin
       // Check the word launched at the previous edge
@@ -212,14 +208,14 @@ module coefficient_port_tb;
         swapped = 1'b0;
         stale = 1'b0;
       end
+    end
 
-      // The first edge in reset ends the transfer
-      if (!tx_rst_n) begin
-        next_word = 0;
-        set_complete = 1'b0;
-        swapped = 1'b0;
-        stale = 1'b1;
-      end
+    // Drop the transfer in reset
+    if (!tx_rst_n) begin
+      next_word = 0;
+      set_complete = 1'b0;
+      swapped = 1'b0;
+      stale = 1'b1;
     end
     tx_rst_last = tx_rst_n;
 
