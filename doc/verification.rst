@@ -50,7 +50,7 @@ Runs
 Each run below is one entry of ``tb/runs.txt``, which the design file's bench takes as its plusargs.
 The bench takes at most twelve entries, so an entry can name several tests joined by ``+``, which run one after another in that order.
 Every run uses the 16-row case ``short`` except where the table says otherwise.
-The twelve runs take about 32 s together on the RTL, as signoff's bench check counts them.
+The twelve runs took 52 s together on the RTL of commit a7cd36e, as signoff's bench check counts them, in a CI run on seven cores with a flow sharing the machine.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ The output check was seen to fail on a copy of the register port whose reg_ack h
 Mutants
 -------
 
-signoff's mutant check passes its bars (27 of 30 caught overall and 18 of 20 in control logic at commit 9ad2a4f, and the same at commit 351f5ab, with the same five survivors).
+signoff's mutant check passes its bars (27 of 30 caught overall and 18 of 20 in control logic at commit 9ad2a4f, and the same at commits 351f5ab and a7cd36e, with the same five survivors).
 Each survivor was examined for a behaviour at the ports that a better test could show, and none was found.
 The numbers are those of signoff's draw with its default seed.
 Each mutant was also made by hand in a copy of the RTL outside the repository; ``short`` and ``workload`` then print the same lines as on the unchanged RTL, SOLVE_CYCLES included.
