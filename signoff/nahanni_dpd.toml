@@ -95,4 +95,11 @@ reason = "no writable register is wider than 16 bits, so the upper half of the 3
 committed = "signoff/power_sources.toml"
 built = "$flow/power_sources.toml"
 
-# The hand-off views (make views) are compared with the committed ones only once they have been rebuilt from a signed-off database of this flow: the PLL clock pins moved, so the committed views are release 1.0's
+# Hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/nahanni_dpd.lef"
+built = "build/views/nahanni_dpd.lef"
+
+[[rebuilt]]
+committed = "views/nahanni_dpd_func_*.lib"
+built = "build/views/nahanni_dpd_func_*.lib"
