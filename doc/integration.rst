@@ -3,9 +3,9 @@ Integration notes
 
 Nahanni-DPD is a hard block, ``nahanni_dpd``, in IHP SG13G2.
 It is flat, contains six kit SRAMs, and takes its supply on TopMetal1 straps that your TopMetal2 straps cross.
-Unless a table names another source, every figure here comes from the signed-off build: ``make signoff`` from a fresh clone of commit 2f9eecb with an empty build folder, the frozen RTL of commit 952aeb3, and its sign-off run (run record Clean sign-off of commit 2f9eecb).
+Unless a table names another source, every figure here comes from the clean build of commit 83976b2: ``make signoff`` from a fresh clone with an empty build folder, and its sign-off run (run record Clean sign-off run of commit 83976b2).
+That build is signed off by the sign-off command, with one own check open (clock slew, see Not run and estimated), so it is not a release. Release 1.0 (commit 4e98e0b) has its own notes at its tag.
 Figures are kept in tables so that you can replace them from a later run.
-The PLL clock pins are the exception: the tables give the positions that the floorplan now places them at, beside the keep-out, from the placed database of the flow of release 1.1, which is not yet signed off (run record PLL clock entry and the clock trees from it). Release 1.0 and its views have them at x 1253.76 to 1259.52.
 
 Outline and keep-out
 --------------------
@@ -25,16 +25,16 @@ The block has no shapes on TopMetal2.
      - Size (um)
    * - Die
      - 0, 0
-     - 2307.36, 1776.60
-     - 2307.36 x 1776.60
+     - 2304.00, 1772.82
+     - 2304.00 x 1772.82
    * - Core
      - 10.08, 11.34
-     - 2297.28, 1765.26
-     - 2287.20 x 1753.92
+     - 2293.92, 1761.48
+     - 2283.84 x 1750.14
    * - PLL keep-out, with halo
-     - 1853.21, 1322.45
-     - 2307.36, 1776.60
-     - 454.15 x 454.15
+     - 1850.79, 1319.62
+     - 2304.00, 1772.82
+     - 453.21 x 453.20
 
 Pins
 ----
@@ -54,32 +54,32 @@ The order of the pins inside a span is chosen by the pin placer and can change f
    * - Actuator tap and coefficient port
      - act_*, coef_*
      - West, Metal3
-     - y 241.11 to 1636.48
-     - y 241.92 to 786.24, and coef_index[5] at 1636.32
+     - y 241.11 to 1632.70
+     - y 241.92 to 769.44, and coef_index[5] at 1632.12
    * - Observation input
      - obs_*, clk_obs
      - South, Metal2
-     - x 1431.06 to 1502.80
+     - x 1431.06 to 1499.44
      - x 1431.36 to 1463.04
    * - Register port
      - reg_*, clk_reg
      - East, Metal3
-     - y 85.70 to 1121.11
-     - y 86.52 to 532.56
+     - y 85.70 to 1118.28
+     - y 86.52 to 485.52
    * - PLL clocks
      - clk_core, clk_tx, clk_test
      - North, Metal2
-     - x 1813.21 to 1851.21
-     - x 1813.44 to 1815.36
+     - x 1810.80 to 1848.80
+     - x 1811.52 to 1813.44
    * - Resets and test
      - rst_*_n, test_mode, scan_en, scan_in, scan_out
      - North, Metal2
-     - x 1253.04 to 1803.21
-     - x 1253.76 to 1802.88
+     - x 1253.04 to 1800.80
+     - x 1253.76 to 1800.00
 
 coef_index[5] is always 0 and reg_wdata[31:16] are not read, so the placer put them apart from their buses (reg_wdata[31:16] at y 86.52 to 99.12).
 The allowed spans are derived from the macro edges with a 10 um clearance (pin groups of the floorplan stage).
-The PLL clocks take the last 40 um of the north edge before the keep-out's halo (x 1853.21), so that the PLL's outputs enter the block next to it, and the resets and test pins take the rest of the north gap.
+The PLL clocks take the last 40 um of the north edge before the keep-out's halo (x 1850.79), so that the PLL's outputs enter the block next to it, and the resets and test pins take the rest of the north gap.
 Release 1.0 had the PLL clocks at x 1253.76 to 1259.52, about 595 um west of the halo, so its figures left that much PLL output wire to the chip.
 
 Power feed
@@ -98,14 +98,14 @@ Straps under the keep-out stop at its southern edge.
      - Straps
    * - VDD
      - 61.48 + 75.6 k, k = 0 to 29, and 617.24, 715.28
-     - 11.1 to 1765.5, or to 1320.8 under the keep-out
+     - 11.1 to 1762.1, or to 1318.0 under the keep-out
      - 32
    * - VSS
      - 23.68 + 75.6 k, k = 0 to 30
-     - 10.7 to 1765.9, or to 1320.8 under the keep-out
+     - 10.7 to 1761.7, or to 1318.0 under the keep-out
      - 31
 
-The two extra VDD straps are short. The one at x 617.24 sits between the factor banks (y 1639.89 to 1765.48) and the one at x 715.28 between the capture buffers (y 11.12 to 234.99).
+The two extra VDD straps are short. The one at x 617.24 sits between the factor banks (y 1632.33 to 1762.11) and the one at x 715.28 between the capture buffers (y 11.12 to 234.99).
 
 Run your TopMetal2 supply straps east to west across the block and connect them with vias where they cross a TopMetal1 strap of the same net.
 The block's IR analysis assumed a VDD strap and a VSS strap of yours every 150 um, at the heights below, and took every crossing with a block strap as an ideal source.
@@ -122,8 +122,8 @@ If your straps differ, regenerate that file with your pitch (``CHIP_STRAP_PITCH`
      - 37.5 + 150 k, k = 0 to 11
      - 345
    * - VSS
-     - 112.5 + 150 k, k = 0 to 11
-     - 354
+     - 112.5 + 150 k, k = 0 to 10
+     - 329
 
 The static drop limit of 3% of the supply (36 mV at 1.2 V) applies to each rail inside the block, from the crossing points to the cells.
 The drop in your grid from the pads to the crossing points is not part of it and must be budgeted at chip level.
@@ -135,11 +135,11 @@ The drop in your grid from the pads to the crossing points is not part of it and
      - Worst static drop
      - Where
    * - VDD
-     - 1.62 mV, 0.14%
-     - clkbuf_leaf_781_core_clk_regs at (1446.48, 204.63)
+     - 1.31 mV, 0.11%
+     - clkbuf_8_137__f_clktrunk_4_net at (1442.64, 218.73)
    * - VSS
-     - 1.17 mV, 0.10%
-     - max_length38170 at (1794.48, 381.39)
+     - 1.30 mV, 0.11%
+     - clksplit_8 at (1430.36, 215.76)
 
 Clocks
 ------
@@ -157,11 +157,11 @@ Outputs were timed with a 20 fF load.
      - Relation
    * - clk_core
      - 8.333
-     - North, x 1815.36
+     - North, x 1813.44
      - main clock
    * - clk_tx
      - 16.666
-     - North, x 1814.40
+     - North, x 1812.48
      - from the same PLL as clk_core, rising edges aligned with every second clk_core edge
    * - clk_obs
      - 16.667
@@ -169,20 +169,20 @@ Outputs were timed with a 20 fF load.
      - asynchronous, forwarded with the observation data
    * - clk_reg
      - 25
-     - East, y 326.76
+     - East, y 305.76
      - asynchronous
    * - clk_test
      - 40
-     - North, x 1813.44
+     - North, x 1811.52
      - scan shift only, replaces every functional clock in test mode
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 Balance your tree against the block's insertion delay from each clock pin to its registers.
-The figures below are the mean of each register's early and late rise arrival, from the own clock checks (``make signoff-own``) on the final database with its extracted parasitics.
+The figures below are the mean of each register's early and late rise arrival, from the own clock checks (``make signoff-own``) on the final database of the clean run of commit 83976b2, with the sign-off command's extraction of each corner.
 The port budgets count from the mean register arrival that the sign-off command measures, given in the last column.
-The macros' clock pins are clocked up to 0.26 ns ahead of the registers on purpose and are left out.
+The macros' clock pins are clocked up to 0.22 ns ahead of the registers on purpose and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -196,115 +196,115 @@ The macros' clock pins are clocked up to 0.26 ns ahead of the registers on purpo
      - Sign-off mean (ns)
    * - clk_core, func
      - slow
-     - 11,623
-     - 2.143
-     - 1.914
-     - 2.440
-     - 2.194
+     - 11,693
+     - 1.963
+     - 1.761
+     - 2.316
+     - 1.963
    * - clk_core, func
      - typical
-     - 11,623
-     - 1.404
-     - 1.254
-     - 1.592
-     - 1.404
+     - 11,693
+     - 1.267
+     - 1.136
+     - 1.484
+     - 1.267
    * - clk_core, func
      - fast
-     - 11,623
-     - 0.983
-     - 0.879
-     - 1.106
-     - 0.959
+     - 11,693
+     - 0.876
+     - 0.785
+     - 1.012
+     - 0.876
    * - clk_tx, func
      - slow
      - 144
-     - 1.910
-     - 1.748
-     - 1.974
-     - 1.954
+     - 1.650
+     - 1.600
+     - 1.686
+     - 1.650
    * - clk_tx, func
      - typical
      - 144
-     - 1.268
-     - 1.151
-     - 1.322
-     - 1.268
+     - 1.090
+     - 1.042
+     - 1.113
+     - 1.090
    * - clk_tx, func
      - fast
      - 144
-     - 0.908
-     - 0.816
-     - 0.956
-     - 0.884
+     - 0.776
+     - 0.732
+     - 0.800
+     - 0.776
    * - clk_obs, func
      - slow
      - 97
-     - 0.976
-     - 0.958
-     - 1.007
-     - 0.998
+     - 0.909
+     - 0.893
+     - 0.937
+     - 0.909
    * - clk_obs, func
      - typical
      - 97
-     - 0.635
-     - 0.622
-     - 0.658
-     - 0.635
+     - 0.571
+     - 0.560
+     - 0.591
+     - 0.571
    * - clk_obs, func
      - fast
      - 97
-     - 0.432
-     - 0.423
-     - 0.452
-     - 0.423
+     - 0.376
+     - 0.368
+     - 0.391
+     - 0.376
    * - clk_reg, func
      - slow
      - 100
-     - 0.695
-     - 0.683
-     - 0.708
-     - 0.703
+     - 0.723
+     - 0.718
+     - 0.729
+     - 0.723
    * - clk_reg, func
      - typical
      - 100
-     - 0.447
-     - 0.438
-     - 0.458
-     - 0.447
+     - 0.459
+     - 0.455
+     - 0.465
+     - 0.459
    * - clk_reg, func
      - fast
      - 100
-     - 0.301
-     - 0.292
-     - 0.312
-     - 0.298
+     - 0.304
+     - 0.299
+     - 0.309
+     - 0.304
    * - clk_test, shift
      - slow
-     - 11,964
-     - 2.164
-     - 1.935
-     - 2.461
-     - 2.216
+     - 12,034
+     - 1.977
+     - 1.744
+     - 2.333
+     - 1.977
    * - clk_test, shift
      - typical
-     - 11,964
-     - 1.419
-     - 1.271
-     - 1.609
-     - 1.419
+     - 12,034
+     - 1.273
+     - 1.110
+     - 1.492
+     - 1.273
    * - clk_test, shift
      - fast
-     - 11,964
-     - 0.999
-     - 0.888
-     - 1.123
-     - 0.975
+     - 12,034
+     - 0.882
+     - 0.755
+     - 1.019
+     - 0.882
 
 clk_core and clk_tx alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints define clk_core and clk_tx at their pins with aligned rising edges, and every path between the two clocks is timed in both directions with that alignment.
-Inside the block the two trees are matched on every path between them: the widest gap between a launching and a capturing register's clock arrival is 0.345 ns at slow, 0.220 ns typical and 0.149 ns fast, against a limit of 0.5 ns (``make signoff-own``).
+Inside the block the two trees are matched on every path between them: the widest gap between a launching and a capturing register's clock arrival is 0.314 ns at slow, 0.196 ns typical and 0.129 ns fast, against a limit of 0.5 ns (``make signoff-own``).
 You must deliver a clk_tx rising edge to its pin at the same time as the corresponding clk_core edge to its pin.
 Any offset between the two pins is taken from the slack of the crossing paths, so it must stay inside the window below at every corner.
 
@@ -321,30 +321,30 @@ A clk_tx edge that comes late uses up the hold slack of the clk_core to clk_tx p
      - clk_core to clk_tx, setup and hold (ns)
      - clk_tx to clk_core, setup and hold (ns)
    * - slow
-     - 1.061
-     - 0.429
-     - 2.425, 1.061
-     - 2.959, 0.429
+     - 1.015
+     - 0.393
+     - 3.162, 1.015
+     - 2.856, 0.393
    * - typical
-     - 0.605
-     - 0.248
-     - 4.438, 0.605
-     - 4.840, 0.248
+     - 0.580
+     - 0.228
+     - 5.067, 0.580
+     - 4.861, 0.228
    * - fast
-     - 0.336
-     - 0.140
-     - 5.613, 0.336
-     - 5.949, 0.140
+     - 0.334
+     - 0.127
+     - 6.076, 0.334
+     - 5.996, 0.127
 
-The fast corner sets the window, so keep the two pins within 0.14 ns with clk_tx early and 0.33 ns with clk_tx late.
-The limiting paths end at u_coef.coef_i[3] (clk_core to clk_tx) and u_capture.obs_done (clk_tx to clk_core).
+The fast corner sets the window, so keep the two pins within 0.12 ns with clk_tx early and 0.33 ns with clk_tx late.
+The limiting paths end at u_capture.capture_triggered (clk_core to clk_tx) and u_capture.ack_wait[2] (clk_tx to clk_core).
 
 Port timing
 -----------
 
 Budgets are in ns.
 Except for the observation input, they count from the sign-off mean register arrival of the port's clock (see Insertion delay), not from the clock pin.
-For example, at the slow corner an actuator sample must reach its pin at most 7.0 ns after clk_tx reaches the block's registers, that is 8.99 ns after the clk_tx edge at its pin.
+For example, at the slow corner an actuator sample must reach its pin at most 7.0 ns after clk_tx reaches the block's registers, that is 8.65 ns after the clk_tx edge at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ The effect of each reset on the other domains is described in the interface spec
 Power
 -----
 
-The sign-off command measured 104.6 mW at the typical corner (1.2 V, 25 C) in func mode.
+The sign-off command measured 103.0 mW at the typical corner (1.2 V, 25 C) in func mode, on the clean run of commit 83976b2.
 The activity comes from the bench's workload test (test=workload), which runs one refit of the 448-row workload case and reads every window word, over 1.58 ms of simulated time with every clock at its sign-off period.
 The figure is an average over capture, alignment, solve and publish, so refits that follow each other more closely, or longer idle times, change it.
 
@@ -447,15 +447,15 @@ The figure is an average over capture, alignment, solve and publish, so refits t
    * - Share
      - mW
    * - Clock network
-     - 46.7
+     - 45.4
    * - Registers
      - 42.2
    * - Combinational logic
-     - 13.2
+     - 12.9
    * - SRAMs
      - 2.4
-   * - Total (internal 79.6, switching 25.0, leakage 0.03)
-     - 104.6
+   * - Total (internal 78.4, switching 24.6, leakage 0.03)
+     - 103.0
 
 The activity was recorded without cell delays, so glitch power is left out, and no other corner was analysed.
 Take the figure as an estimate.
@@ -468,7 +468,7 @@ Hold all reset pins high during shift.
 In func mode, hold test_mode and scan_en at 0.
 
 There are 16 scan chains, each inside one functional domain, so no lockup latches are needed.
-They contain 11,942 scan flops.
+They contain 12,012 scan flops.
 The 22 flops of the reset and crossing synchronizers are plain flops and are left off the chains.
 The chains are stitched by location during placement, so their order changes with every layout, and the scan shift test of the final netlist writes each chain's order to its listing (``make test-scan``, build/scan/shift/chains.txt).
 
@@ -482,11 +482,11 @@ The chains are stitched by location during placement, so their order changes wit
    * - 0 to 11
      - scan_in[0:11], scan_out[0:11]
      - clk_core
-     - 894 each
+     - 899 each
    * - 12
      - scan_in[12], scan_out[12]
      - clk_core
-     - 885
+     - 895
    * - 13
      - scan_in[13], scan_out[13]
      - clk_tx
@@ -501,16 +501,16 @@ The chains are stitched by location during placement, so their order changes wit
      - 94
 
 Every chain shifts on clk_test.
-A shift of 2,702 cycles at 40 ns, with a pattern of 1,808 bits a chain, passed on every chain of the final netlist.
+A shift of 2,717 cycles at 40 ns, with a pattern of 1,818 bits a chain, passed on every chain of the final netlist.
 The SRAMs are not on any chain, and their BIST ports are tied off inside the block, so the block gives you no test access to the memories.
 
 Timing exceptions
 -----------------
 
 Every exception of the two modes is listed below with the reason written beside it in the constraints.
-The counts were taken on the signed-off database with ``flow/scripts/count_exceptions.tcl``, one OpenROAD session a mode at the slow corner, with case analysis applied and the path exceptions counted before they are applied.
+The counts were taken on the final database of the clean run of commit 83976b2 with ``flow/scripts/count_exceptions.tcl``, one OpenROAD session a mode at the slow corner, with case analysis applied and the path exceptions counted before they are applied.
 A path count is the number of timing endpoints that the exception's -from and -to objects reach, and a case analysis count is the number of cell input pins that the constant reaches.
-The endpoint counts of the path exceptions add up to 176, the sign-off command's figure of excepted endpoints.
+The endpoint counts of the path exceptions add up to 172, the sign-off command's figure of excepted endpoints.
 Run it once a mode, and name the final database with ``COUNT_DB`` if it is not the one in build/flow:
 
 .. code-block:: text
@@ -530,22 +530,22 @@ Run it once a mode, and name the final database with ``COUNT_DB`` if it is not t
      - set_case_analysis 0
      - test_mode
      - every clock mux selects its functional clock
-     - 36 pins
+     - 44 pins
    * - func
      - set_case_analysis 0
      - scan_en
      - every scan flop loads its data input
-     - 14,236 pins
+     - 14,312 pins
    * - func
      - set_max_delay 8.333 -ignore_clock_latency
      - from rst_core_n
      - the pin is asynchronous and passes a two-stage synchronizer, so it is bounded to one period of its clock
-     - 4 endpoints
+     - 5 endpoints
    * - func
      - set_max_delay 16.666 -ignore_clock_latency
      - from rst_tx_n
      - same
-     - 8 endpoints
+     - 7 endpoints
    * - func
      - set_max_delay 16.667 -ignore_clock_latency
      - from rst_obs_n
@@ -555,12 +555,12 @@ Run it once a mode, and name the final database with ``COUNT_DB`` if it is not t
      - set_max_delay 25.0 -ignore_clock_latency
      - from rst_reg_n
      - same
-     - 6 endpoints
+     - 4 endpoints
    * - func
      - set_false_path -hold
      - from the four reset pins
      - same, and the hold check is dropped
-     - 22 endpoints
+     - 20 endpoints
    * - func
      - set_max_delay 16.666 -ignore_clock_latency
      - clk_tx to clk_obs
@@ -605,12 +605,12 @@ Run it once a mode, and name the final database with ``COUNT_DB`` if it is not t
      - set_case_analysis 1
      - test_mode
      - every clock mux selects clk_test and every reset comes from its pin
-     - 86 pins
+     - 95 pins
    * - shift
      - set_case_analysis 1
      - scan_en
      - every scan flop loads its scan input
-     - 14,236 pins
+     - 14,312 pins
 
 clk_core and clk_tx have no exception between them, and the capture buffers need none, because the macros have no arc from their write port to their read port and clk_core reads a buffer only after the synchronized completion.
 
@@ -621,7 +621,7 @@ Views
 It reads the database named by ``VIEWS_DB``, which is the flow's own build folder unless you give another on the command line, and then it takes the database as it stands without running the flow.
 The abstract, the constraints and the models are read back and checked as they are written, and ``make views-test``, given the same ``VIEWS_DB``, shows each of those checks failing on a broken input.
 The GDS, netlists and SPEF files are written or copied without a check of their own.
-A run takes about 10 minutes on four threads (571 s in the signed-off build) and under 2.5 GB, most of it in timing the project's own constraints at three corners.
+A run takes about 11 minutes on four threads (683 s in the clean run of commit 83976b2) and under 2.5 GB, most of it in timing the project's own constraints at three corners.
 
 .. list-table::
    :header-rows: 1
@@ -652,7 +652,7 @@ The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, so eve
 This covers Metal1 to Metal5 and TopMetal1, and leaves TopMetal2 to the chip.
 The 229 signal pins sit on the outline as listed above, and VDD and VSS are pins made of the block's TopMetal1 straps (32 for VDD and 31 for VSS).
 The read-back matches every pin to a port of the database and every supply pin shape to a strap.
-In a trial with the chip-level tools of OpenROAD, the detailed router found planar access to all 229 pins through the obstruction, and pdngen dropped TopVia2 from TopMetal2 straps at a 150 um pitch onto both supply pins.
+In a trial on release 1.0's abstract with the chip-level tools of OpenROAD, the detailed router found planar access to all 229 pins through the obstruction, and pdngen dropped TopVia2 from TopMetal2 straps at a 150 um pitch onto both supply pins.
 That trial is not part of ``make views``.
 
 Constraints
@@ -682,7 +682,7 @@ Model accuracy
 
 The read-back places the block in a one-instance wrapper with the abstract and a model, times it with the block's clocks, exceptions, derates, drivers, loads and budgets, and compares each port's worst slack with the flat block's at the same corner.
 It fails if a model cannot be read, a port is missing or a port is timed on one side only.
-The figures below are the largest differences in a port group, from the ``make views`` step of the signed-off build (build/views/readback.txt).
+The figures below are the largest differences in a port group, from the ``make views`` step of the clean run of commit 83976b2 (build/views/readback.txt).
 
 .. list-table::
    :header-rows: 1
@@ -692,38 +692,34 @@ The figures below are the largest differences in a port group, from the ``make v
      - Inputs, model less block (ns)
      - Resets, model less block (ns)
    * - slow
-     - -0.026 to +0.029
-     - +0.060 to +0.175
-     - +0.744 to +2.051
+     - -0.009 to +0.019
+     - +0.053 to +0.193
+     - +0.765 to +1.922
    * - typical
-     - -0.009 to +0.011
-     - +0.039 to +0.109
-     - +0.469 to +1.347
+     - -0.004 to +0.010
+     - +0.034 to +0.116
+     - +0.484 to +1.240
    * - fast
-     - -0.001 to +0.006
-     - +0.027 to +0.083
-     - +0.309 to +0.952
+     - -0.002 to +0.005
+     - +0.023 to +0.079
+     - +0.321 to +0.860
 
-The clock-to-output arcs take the derates at the chip and match the block within 29 ps.
+The clock-to-output arcs take the derates at the chip and match the block within 19 ps.
 The setup and hold arcs of the inputs are constraints, which a derate does not scale, so every input reads more slack through the model than in the block, for setup and for hold.
 Keep at least 0.2 ns of margin at the model's inputs at the slow corner, or confirm a tight input on the flat netlist.
 
 Parasitics
 ~~~~~~~~~~
 
-The flow extracts the routed block once, with the kit's OpenRCX rules, which hold a single corner.
-The three SPEF files are therefore the same extraction, and the figures above rest on it.
-Sign-off scales that extraction for each corner, so its slacks differ from these (func hold at the fast corner is +0.060 ns here and +0.035 ns at sign-off, func setup at the slow corner +0.432 ns here and +0.189 ns at sign-off).
-
-That is release 1.0's extraction, with the platform's via resistance of 2 ohms or less.
-From the flow of release 1.1 on, the extraction takes each cut layer's resistance from the kit's technology LEF (20 ohms a cut, 22 for contacts, 4 and 2.2 for the top vias), as the sign-off command's does, and each SPEF file of ``make views`` carries its corner's capacitance scale in its unit (1.12 at slow, 1 at typical, 0.88 at fast), which the flow's ECO rounds and the models read too.
-On the final database of a working build of that flow, this reading gave func setup +0.004 ns at slow and hold +0.065 ns at fast, the sign-off command's figures (run record Clean sign-off run of commit eec6b6f, The ECO's parasitics).
+The flow extracts the routed block once, with the kit's OpenRCX rules, which hold a single corner, and with each cut layer's resistance from the kit's technology LEF (20 ohms a cut, 22 for contacts, 4 and 2.2 for the top vias), as the sign-off command's extraction does.
+Each SPEF file of ``make views`` is that extraction with its corner's capacitance scale in its unit (1.12 at slow, 1 at typical, 0.88 at fast), the scale that the sign-off command applies, and the flow's ECO rounds and the models read it the same way.
+On the final database of a working build of this flow, the flow's reading gave func setup +0.004 ns at slow and hold +0.065 ns at fast, the sign-off command's own figures (run record Clean sign-off run of commit eec6b6f, The ECO's parasitics).
 
 Not run and estimated
 ---------------------
 
-The block is signed off: the sign-off command's verdict on the clean build of commit 2f9eecb is SIGNOFF PASS, and the project's own checks, the scan shift test and the reset check pass.
-The items below were left out of that run or rest on an estimate.
+The sign-off command's verdict on the clean build of commit 83976b2 is SIGNOFF PASS, and the project's own checks, the scan shift test and the reset check pass, except the clock slew check (below).
+The items below were left out of that run, rest on an estimate or are open.
 The QR solver misses its accuracy target on 32 of 68 random draws of the workload's signal and noise (worst coefficient error -28.9 dB against -40 dB, bit-exact model, python3 model/accuracy.py); this does not change the block's interface or timing, and the README lists it as an open item.
 
 .. list-table::
@@ -732,7 +728,7 @@ The QR solver misses its accuracy target on 32 of 68 random draws of the workloa
    * - Item
      - Status
    * - Kit extra rule decks
-     - Not run on the signed-off GDS. They were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, whose routing the signed-off build shares up to its ECO rounds (run record Extra rule decks on the final GDS)
+     - Started on the final GDS of the clean build of commit 83976b2, and not finished when these notes were written. They were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, before the clock entry and the die moved (run record Extra rule decks on the final GDS)
    * - Density rules
      - Not checked, because the block carries no metal fill and fill is placed at chip level
    * - Inside the SRAMs
@@ -742,13 +738,13 @@ The QR solver misses its accuracy target on 32 of 68 random draws of the workloa
    * - IR drop
      - An estimate, static only, with ideal sources at the assumed crossing points and the typical power. Dynamic drop and electromigration were not analysed
    * - Slow and fast parasitics
-     - An estimate, since the sign-off command scales the capacitance of the nominal extraction by 1.12 at slow and 0.88 at fast. The own clock checks and the alignment window now read the same scaled files, but the insertion and window tables above are from the unscaled extraction (run record Clock checks on the sign-off parasitics gives both)
+     - An estimate, since the sign-off command scales the capacitance of the nominal extraction by 1.12 at slow and 0.88 at fast. The own clock checks, the alignment window and the tables above read the same scaled files
    * - RTL against the layout netlist
-     - 531 of 37,735 compare points (the multipliers' partial products) rest on 20,000 random cycles, and both comparisons hold scan_en at 0
+     - 530 of 37,950 compare points (the multipliers' partial products) rest on 20,000 random cycles, and both comparisons hold scan_en at 0
    * - Scan
      - Shift only, with no capture test, ATPG patterns or fault coverage
    * - Clock slew
-     - Every pin of each clock tree is checked against the constraints' 0.3 ns transition limit in both modes at slow, typical and fast (make signoff-own). Open: two clk_test pins read 0.319 and 0.302 ns in shift at slow in the clean run of commit eec6b6f, listed in signoff/pending
+     - Every pin of each clock tree is checked against the constraints' 0.3 ns transition limit in both modes at slow, typical and fast (make signoff-own). Open: the test clock's input of the obs mux (u_clocks.u_obs_mux.u_cell/A1) reads 0.319 ns in shift at slow in the clean run of commit 83976b2, listed in signoff/pending; every other clock pin is within the limit
    * - Clock domain crossings in shift
      - Not searched, because shift mode only shifts the chains
    * - Views read-back

@@ -17,6 +17,15 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-26-clean-signoff-83976b2
+     - clean run of commit 83976b2, resumed at commit 4632b3c after the feed point check
+     - sign-off (SIGNOFF PASS; own clock_slew failed)
+     - +0.393 / +22.46 at sign-off
+     - 0
+     - +0.018 (shift, fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,738,636 routed
    * - 2026-12-26-clean-signoff-eec6b6f
      - clean run of commit eec6b6f; global route of commit 6674581 on its placed database
      - sign-off (SIGNOFF PASS; own clock_tree and clock_slew failed)

@@ -7,73 +7,56 @@ It is one flat block, `nahanni_dpd`, in IHP SG13G2 with six kit SRAMs, and its m
 
 ![Routed layout](runs/nahanni_dpd_routed.png)
 
-The picture shows the routed block of the clean sign-off of commit 2f9eecb: placed cells shaded by unit, the six memories and the PLL keep-out outlined, and the clock trunks in red, with the rest of the routing left out. The capture buffers and the correlation profile sit on the south edge, the factor banks on the north edge and the aligned buffer on the east edge under the PLL keep-out.
+The picture shows the routed block of the clean run of commit 83976b2: placed cells shaded by unit, the six memories and the PLL keep-out outlined, and the clock trunks in red, with the rest of the routing left out. The capture buffers and the correlation profile sit on the south edge, the factor banks on the north edge and the aligned buffer on the east edge under the PLL keep-out.
 
 ## Status
 
-Release 1.0 (commit 4e98e0b, tag v1.0) is signed off, and every figure in the table below is its own.
-Main has moved on towards release 1.1, which is not yet signed off.
-Release 1.1 brings the PLL clocks onto the north edge beside the keep-out: clk_core, clk_tx and clk_test now sit at x 1813.44 to 1815.36, within 40 um of the halo, where release 1.0 had them about 595 um further west, outside every clock figure of the block.
-The clock muxes are fixed at the entry, and clk_core and clk_tx run on buffered trunks to the centres of their loads, with the clock gates on a tree of their own (runs/2026-12-25-pll-entry-clock-trees.rst).
-The clean `make signoff SIGNOFF_ARGS=--record` of commit eec6b6f, from a fresh clone beside the specification's locked limits with an empty build folder, took 14,286 s (runs/2026-12-26-clean-signoff-eec6b6f.rst).
-The sign-off command's verdict on it is SIGNOFF PASS, with 30 checks passed, the lock among them: func setup +0.144 / +3.239 / +4.926 ns and hold +0.191 / +0.140 / +0.085 ns at slow, typical and fast, shift hold +0.029 ns at worst, no electrical miss, 103.4 mW.
-Two own checks failed, so `make signoff` failed and release 1.1 was not made:
-clock skew is 0.654 ns against 0.6 ns for clk_core in func and clk_test in shift at slow (the latest registers, 2.598 and 2.615 ns, are within 2.7 ns), and two clk_test pin edges in shift read 0.319 and 0.302 ns at slow against the 0.3 ns clock transition limit.
-The scan shift test, the reset check, the clock match (worst 0.269 ns), the hold buffers (1.909%) and utilization (60.92%) pass.
-The views in views/ are still release 1.0's, whose LEF has the old clock pins, and main's sign-off configuration leaves them out of its rebuilt check until views are rebuilt from a signed-off build.
+Release 1.0 (commit 4e98e0b, tag v1.0) is the last release, and it rebuilds from its tag with `git checkout v1.0` and `make signoff`.
+Main is laid out again and signed off by the sign-off command, but one own check fails, so main is not a release.
 
-The causes of both misses are found, and main has a fix for each that no clean run has yet been through:
+The clean `make signoff SIGNOFF_ARGS=--record` of commit 83976b2 ran from a fresh clone beside the specification's locked limits with an empty build folder, on eight threads (runs/2026-12-26-clean-signoff-83976b2.rst).
+Its first pass built the flow to GDS in 10,491 s of stage time and stopped at the feed point check, because the die follows the netlist and had shrunk by a few micrometres. Commit 4632b3c regenerates the feed points and changes no flow input, and the second pass in the same build folder ran the views, the sign-off command and the own checks.
+The sign-off command's verdict is SIGNOFF PASS, with 30 checks passed, the lock among them, and every figure in the table below is from that run.
+The own clock slew check fails: the test clock's input of the obs mux reads 0.319 ns in shift at the slow corner against the 0.3 ns clock transition limit, because the last buffer of the test clock plan's delay chain drives about 1.4 mm of wire to the mux alone (`clock_slew` in signoff/pending).
+Every other own check, the scan shift test and the reset check pass.
 
-- Skew: the registers behind the two u_pending_gate clock gates sit 1.0 ns below their gate, against about 0.65 ns for most gates, because the tree builder gave their 64 registers 16 leaf buffers behind a split. Commit 6674581 hangs the gates more than one buffer stage deeper than the median gate from a buffer of their own at the trunk's end. At global route (global-route parasitics, slow), clk_core's latest register goes from 2.623 to 2.335 ns and its skew from 0.672 to 0.559 ns, and clk_test's latest in shift from 2.642 to 2.354 ns. In a clean run of that commit, routed and through its func ECO round, clk_core's latest register reads 2.294 ns and its skew 0.529 ns at slow on the sign-off extraction's reading (run record, Skew).
-- Clock slew: the final ECO round's test clock plan put its delay buffers at the obs and reg muxes, so the first buffer of each took the far end of a long wire that one sg13g2_buf_8 drives to both muxes. Commit 21f7592 puts the buffers at the net's driver, so that the last of each chain drives its mux's wire alone. The final round rerun with it on the clean run's shift-round database left every clk_test pin within 0.3 ns in shift at slow (worst 0.294 ns, at the pending gate's root buffer), with the sign-off extraction's reading; the skew there stays 0.654 ns, since that round does not touch the tree.
+Main differs from release 1.0 in these ways:
 
-Other changes on main since release 1.0 (those to the flow and checks were all in the clean run of eec6b6f):
+- RTL (commit 83976b2): PEAK, GAIN and ALIGNED_RANGE read a copy of the alignment's results that loads when the alignment ends, so a read during ALIGN gives the previous or the final value. coef_valid and coef_swap reset on the clock, so a swap launched at the clk_tx edge at which the related reset asserts is shown for its whole cycle, and the refit that reports it as published has shown it. The bench tests align_registers and swap_reset fail on the RTL before this commit and pass on it (doc/verification.rst).
+- PLL clock entry: clk_core, clk_tx and clk_test enter on the north edge at x 1811.52 to 1813.44 um, within 40 um of the keep-out's halo, where release 1.0 had them about 595 um further west. The clock muxes are fixed at the entry, clk_core and clk_tx run on buffered trunks to the centres of their loads, the clock gates have a tree of their own, and gates more than one buffer stage deeper than the median hang from a buffer of their own (runs/2026-12-25-pll-entry-clock-trees.rst).
+- Outline: the floorplan sizes the die for 52% utilization of the netlist, which gives 2304.00 x 1772.82 um (release 1.0: 2307.36 x 1776.60). The pins and straps moved with it, and 25 of the chip's VSS feed points fall off the top of the straps.
+- Flow: the extraction takes the via resistances of the kit's technology LEF, and the ECO rounds, the test clock plan and the views read each corner's capacitance scale, as the sign-off command does. Placement sizes up size-1 registers on loads over 80 fF and buffers memory inputs over 0.4 ns of slew.
+- Checks: the constraints limit every clock's transition to 0.3 ns, and the clock slew check judges every pin of each tree against it. The own clock checks and the alignment window read the sign-off command's parasitics of each corner. The reset check requires every register with a reset to be known by the edges its domain's reset takes.
 
-- The flow extracts with the via resistances that the kit's technology LEF states, and the ECO rounds, the test clock plan and the views read each corner's capacitance scale, as the sign-off command does. The platform's 2 ohms a via and the one unscaled extraction had let the final ECO round stop at +0.431 ns where sign-off read +0.004 ns (working build of commit a82bee8); in the clean run the round repaired to +0.400 ns, and sign-off read +0.144 ns.
-- The own clock checks and the alignment window read the sign-off command's parasitics of each corner; on release 1.0 that moved clk_core's latest register at slow from 2.440 to 2.504 ns (runs/2026-12-25-clock-checks-signoff-parasitics.rst).
-- The constraints limit every clock's transition to 0.3 ns, and the clock slew check judges every pin of each tree against it.
-- Placement sizes up size-1 registers on loads over 80 fF and buffers memory inputs over 0.4 ns of slew at their pins. The worst func setup path of release 1.0 began at a size-1 scan flop on 181 fF, which no repair saw as a violation.
-- The final ECO round's last slew repair reads placement estimates. On a fully routed database it had built its buffer trees from incremental global routes, which stopped the factor element norm run with RSZ-0074 on a net whose old route reached one of its two loads.
-- The reset check requires every register with a reset to be known by the edges its domain's reset takes, and allows only the two expected unique-case warnings (doc/verification.rst).
-- The accuracy fix candidates are compared in runs/2026-12-25-accuracy-candidates.rst: a norm for the nonlinear columns meets -40 dB on all nine draws at 52.25% starting utilization, and is on the unmerged branch accuracy11-nonlinear.
+Two targets are open, and signoff/pending lists each with its figure and cause:
 
-Release 1.0 rebuilds from its tag with `git checkout v1.0` and `make signoff`.
+- `clock_slew`: 0.319 ns at u_clocks.u_obs_mux.u_cell/A1 in shift at slow. Two placements of the test clock plan's buffers have missed it (the clean runs of commits eec6b6f and 83976b2). A fix needs a strong buffer or a repeater on the long wire and a new run of the ECO rounds.
+- `model_accuracy`: the fixed-point accuracy of the QR solver, which the sign-off command does not judge. The coefficient error misses -40 dB on 32 of 68 random draws (worst -28.9 dB). The cause and a fix that works in the bit-exact model are known (runs/2026-12-25-accuracy-budget.rst and runs/2026-12-25-accuracy-candidates.rst), and the RTL that carries it is not on main.
 
-The rest of this section is release 1.0's.
-`make signoff SIGNOFF_ARGS=--record` ran from a fresh clone of commit 2f9eecb with an empty build folder, rebuilt the frozen RTL of commit 952aeb3 to GDS with all three ECO rounds, built the hand-off views, and ran the sign-off command, the own checks, the scan shift test and the reset check, in 13,892 s on eight threads with another flow sharing the machine (runs/2026-12-25-clean-signoff.rst).
-The sign-off command's verdict is SIGNOFF PASS, with 29 checks passed, and the own checks, the scan shift test and the reset check pass.
-Its lock check had nothing to compare, because the clone sat outside the workspace that keeps the specification's locked limits; the release run below passed it on the same database.
-Every figure in the table below and in runs/signoff.csv comes from that run.
-The commits from 2f9eecb to 4e98e0b add the committed views, the alignment-window report and documents, and leave every stage key of the flow unchanged.
-
-One target is open: the fixed-point accuracy of the QR solver (`model_accuracy` in signoff/pending), which the sign-off command does not judge.
-Its cause is known and its fix works in the model (runs/2026-12-25-accuracy-budget.rst), and the RTL that carries it, on branch accuracy-rtl, passes the bench, coverage, mutants and the RTL check against its placed netlist.
-Its full run from a fresh clone stopped in the final ECO round on a tool error (RSZ-0074, runs/2026-12-25-factor-element-norms-flow.rst), so it is not merged.
-Open misses are listed in `signoff/pending`.
-
-RTL freeze is declared at commit 952aeb3, with the last RTL changes that the runs called for (runs/2026-12-24-rtl-comparison.rst and that commit's message).
-From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 952aeb3 for release 1.0 (runs/2026-12-24-rtl-comparison.rst).
+Commit 83976b2 is the one RTL change since, for the two faults above, each shown by a failing test, and an RTL change still needs such a reason.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,938 cycles, 239 a row | sign-off bench and goals, clean sign-off of commit 2f9eecb (runs/2026-12-25-clean-signoff.rst) |
-| Outline | die area at most 4,120,000 um2 | 2307.36 x 1776.60 um, 4,099,256 um2 | sign-off goals, same run |
-| Setup, func, sign-off | 0 at slow, typical and fast | +0.189 ns slow, +3.232 typical, +4.953 fast | sign-off slack, same run |
-| Setup, shift, sign-off | 0 | +23.418 ns slow | same |
-| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.190 slow, +0.109 typical, +0.035 fast; shift +0.292, +0.159, +0.094 | same |
-| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.440 ns, clk_tx 1.974, clk_obs 1.007, clk_reg 0.708 (func, slow); clk_test 2.461 in shift at slow | make signoff-own, same run |
-| Clock skew within a domain | at most 0.6 ns | clk_core 0.526 ns, clk_tx 0.227, clk_test 0.526 in shift (slow, the worst corner) | same |
-| clk_core/clk_tx clock match on every path between them | within 0.5 ns | worst of 1,176 register pairs 0.345 ns slow, 0.220 typical, 0.149 fast (u_control.capture_arm to u_capture.act_count[1]) | same |
-| Hold buffers | at most 8% of cell area | 1.480% (1,581 cells), of which 1.185% (1,266 cells) on hold paths from clk_core to clk_core in func (runs/2026-12-25-hold-buffers.rst) | same |
-| Utilization | at most 70%; 52% at the floorplan | 60.74% routed; 52.04% at the floorplan | same |
-| Static IR drop | at most 3% a rail | 0.135% at most (VDD), 0.097% (VSS), fed at 699 points | sign-off ir, same run |
-| Power | | 104.6 mW at the typical corner with the workload's activity | sign-off power, same run |
+| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,938 cycles, 239 a row | sign-off bench and goals, clean sign-off of commit 83976b2 (runs/2026-12-26-clean-signoff-83976b2.rst) |
+| Outline | die area at most 4,120,000 um2 | 2304.00 x 1772.82 um, 4,084,577 um2 | sign-off goals, same run |
+| Setup, func, sign-off | 0 at slow, typical and fast | +0.393 ns slow, +3.369 typical, +5.012 fast | sign-off slack, same run |
+| Setup, shift, sign-off | 0 | +22.463 ns slow (recovery; setup +22.738) | same |
+| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.158 slow, +0.131 typical, +0.093 fast; shift +0.055, +0.032, +0.018 | same |
+| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.316 ns, clk_tx 1.686, clk_obs 0.937, clk_reg 0.729 (func, slow); clk_test 2.333 in shift at slow | make signoff-own, same run |
+| Clock skew within a domain | at most 0.6 ns | clk_core 0.556 ns, clk_tx 0.086, clk_test 0.589 in shift (slow, the worst corner) | same |
+| Clock transition at every clock pin | at most 0.3 ns | 0.319 ns at the obs mux's test clock input in shift at slow (open); every functional tree within it, worst 0.259 ns (clk_core, slow) | same |
+| clk_core/clk_tx clock match on every path between them | within 0.5 ns | worst of 1,176 register pairs 0.314 ns slow, 0.196 typical, 0.129 fast (u_control.publish to u_coef.next_index[1]) | same |
+| Hold buffers | at most 8% of cell area | 1.642% (1,748 cells), of which 1.311% (1,396 cells) on hold paths from clk_core to clk_core in func | same |
+| Utilization | at most 70%; 52% at the floorplan | 60.82% routed; 52.07% at the floorplan | same |
+| Static IR drop | at most 3% a rail | 0.110% at most (VDD), 0.108% (VSS), fed at 674 points | sign-off ir, same run |
+| Power | | 103.0 mW at the typical corner with the workload's activity | sign-off power, same run |
 | Electrical (slew, capacitance, fanout) | the Liberty limits | no pin over a limit in either mode at any corner | sign-off electrical, same run |
-| Design rules | kit decks clean, no waiver | main and wells decks clean; the extra rule decks were not run on this GDS, and were clean on the final GDS of the clean build of commit 4bcd6bb, whose routing this build shares up to the ECO (runs/2026-12-25-extra-rule-decks.rst); density not checked (below) | sign-off drc, same run |
+| Design rules | kit decks clean, no waiver | main and wells decks clean; the extra rule decks were started on this GDS and had not finished (see Release); density not checked (below) | sign-off drc, same run |
 | LVS, routing opens and shorts, antennas | clean | passed; router 0 violations | sign-off lvs, routing and antenna, same run |
-| RTL against the layout netlist | equal | passed: 37,735 points, 531 of them on 20,000 random cycles | sign-off rtl, same run |
-| Scan chains | none over 1,000 flops; shift through every chain | 16 chains, the 13 on clk_core at most 894 flops; shift test passed on the final netlist | make test-scan, same run |
-| Size | about 33,000 cells planned; sign-off ceiling | sign-off size passed: 81,510 logic cells against 99,000 (see below) | same run |
+| RTL against the layout netlist | equal | passed: 37,950 points, 530 of them on 20,000 random cycles | sign-off rtl, same run |
+| Scan chains | none over 1,000 flops; shift through every chain | 16 chains, the 13 on clk_core at most 899 flops; shift test passed on the final netlist | make test-scan, same run |
+| Size | about 33,000 cells planned; sign-off ceiling | sign-off size passed: 80,980 logic cells against 99,000 (see below) | same run |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | sign-off coverage, same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20; the five survivors are discussed in doc/verification.rst | sign-off mutants, same run |
 | Fixed-point accuracy | coefficient error at most -40 dB | -43.4 dB on the workload case; 32 of 68 other draws miss (worst -28.9 dB, seed 26); the budget by stage is `python3 model/accuracy_budget.py` (open) | `python3 model/accuracy.py` |
@@ -127,7 +110,7 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 
 A stage is redone when the content of its inputs changes, and `FLOW_DIR` chooses its build folder.
 Build products go to `build/`, which can be a link to a folder elsewhere.
-A full build to GDS took 10,761 s of stage time on eight threads in the clean sign-off, most of it in detailed routing and the three ECO rounds' reroutes, and `make signoff` 13,892 s in all, with another flow sharing the machine (runs/2026-12-25-clean-signoff.rst).
+A full build to GDS took 10,491 s of stage time on eight threads in the clean run of commit 83976b2, most of it in detailed routing (3,214 s) and the three ECO rounds (5,511 s), and the views, the sign-off command, the own checks, the scan shift test and the reset check another 3,764 s (runs/2026-12-26-clean-signoff-83976b2.rst).
 
 ## Sign-off
 
@@ -143,19 +126,20 @@ The block is flat, so flat timing across a hierarchy of hardened blocks does not
 
 ## Release
 
-Release 1.0 is commit 4e98e0b: the RTL frozen at commit 952aeb3, the flow and constraints of commit 2f9eecb, and the hand-off LEF and func Liberty models in views/.
-`signoff run signoff/nahanni_dpd.toml --release` on the database of the clean sign-off gave SIGNOFF PASS, with 31 checks passed, the lock of the specification's limits, the committed views and the recorded figures among them (runs/2026-12-25-release.rst).
+Release 1.0 is commit 4e98e0b (tag v1.0): the RTL frozen at commit 952aeb3, the flow and constraints of commit 2f9eecb, and the hand-off LEF and func Liberty models of its build in views/ at that commit.
+`signoff run signoff/nahanni_dpd.toml --release` on the database of its clean sign-off gave SIGNOFF PASS, with 31 checks passed, the lock of the specification's limits, the committed views and the recorded figures among them (runs/2026-12-25-release.rst).
+Its accuracy miss is the same as main's, since the solver's arithmetic has not changed.
 
-Closed: every check of the sign-off command, with setup and hold met in both modes at every corner, no electrical miss, clean LVS, antennas, routing and main and wells decks, and the goals for the outline and the solve time; and every own check, the scan shift test and the reset check.
-Open: the fixed-point accuracy of the QR solver, 32 of 68 random draws above -40 dB of coefficient error (worst -28.9 dB), listed in signoff/pending with its cause and the unmerged fix.
-Not run on the release's GDS: the kit's extra rule decks, which were clean on the GDS of the clean build of commit 4bcd6bb with the same routing before the ECO.
+Main is not a release, because its clock slew check fails (see Status).
+views/ on main holds the LEF and func Liberty models that `make views` built and read back in the clean run of commit 83976b2, and the sign-off configuration holds them to the ones just built with its rebuilt check.
+runs/signoff.csv holds the figures that run recorded.
+The kit's extra rule decks were started on that run's final GDS and had not finished when this README was written; on release 1.0's layout they were clean on the GDS of the clean build of commit 4bcd6bb, with the same routing before the ECO.
 
 The views are built by `make views`, which `make signoff` runs after the flow, and go to build/views: GDS, abstract LEF, netlists with and without supply pins, SPEF at each corner, an SDC for each mode with every value resolved, func-mode Liberty at slow, typical and fast with port budgets, and the read-back report.
 `make views VIEWS_DB=folder` builds them from another final database without running the flow.
-views/ holds the LEF and Liberty of release 1.0. The sign-off configuration of release 1.0 holds them to the ones just built with its rebuilt check; main's leaves them out until views are rebuilt from a signed-off build of its flow, since the PLL clock pins have moved.
-The integration notes (doc/integration.rst) give the outline, pins, power feed, clocks, budgets, resets, scan, exceptions and what was estimated.
+The integration notes (doc/integration.rst) give the outline, pins, power feed, clocks, budgets, resets, scan, exceptions and what was estimated, for the build of commit 83976b2.
 
-`make signoff` rebuilds everything from a clean checkout: the clean sign-off took 13,892 s on eight threads.
+`make signoff` rebuilds everything from a clean checkout, in about four hours on eight threads.
 
 ## Documents
 
