@@ -137,6 +137,9 @@ A fix keeps a strong buffer at the wire's source or a repeater along it, and the
 Not run
 -------
 
-The views were built and read back by ``make views`` (the LEF's pins and outline moved with the die), and are committed from this run.
-The kit's extra rule decks were started on this run's final GDS and had not finished when this record was written.
-``signoff run --release`` was not run, since the build is not a release.
+The views were built and read back by ``make views`` (the LEF's pins and outline moved with the die), and commit c9196ea commits them with this run's recorded figures.
+``signoff run signoff/nahanni_dpd.toml --release`` on this database, from the clone brought to commit c9196ea, gave ``SIGNOFF PASS nahanni_dpd: 31 passed``, with the lock, the committed views against the ones just built (rebuilt, 5 items) and the recorded figures (record, 17 items) among them.
+The own checks are outside that run, and clock_slew fails, so the build is not a release.
+
+The kit's extra rule decks were started on this run's final GDS, four at a time on seven cores shared with the other runs.
+When this record was written, extra1, extra2, extra3 and extra5 and the main and wells decks had ended with no marker, and extra0 and extra4 (latch-up) were still running after two hours.
