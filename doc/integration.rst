@@ -728,7 +728,7 @@ The QR solver misses its accuracy target on 32 of 68 random draws of the workloa
    * - Item
      - Status
    * - Kit extra rule decks
-     - Run on the final GDS of the clean build of commit 83976b2: extra1, extra2, extra3 and extra5 ended with no marker, and extra0 and extra4 (latch-up) had not finished when these notes were written. All six were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, before the clock entry and the die moved (run record Extra rule decks on the final GDS)
+     - Run on the final GDS of the clean build of commit 83976b2: extra0, extra1, extra2, extra3 and extra5 ended with no marker (extra0 in 7,995 s), and extra4 (latch-up) had not finished when these notes were written. All six were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, before the clock entry and the die moved (run record Extra rule decks on the final GDS)
    * - Density rules
      - Not checked, because the block carries no metal fill and fill is placed at chip level
    * - Inside the SRAMs

@@ -142,4 +142,4 @@ The views were built and read back by ``make views`` (the LEF's pins and outline
 The own checks are outside that run, and clock_slew fails, so the build is not a release.
 
 The kit's extra rule decks were started on this run's final GDS, four at a time on seven cores shared with the other runs.
-When this record was written, extra1, extra2, extra3 and extra5 and the main and wells decks had ended with no marker, and extra0 and extra4 (latch-up) were still running after two hours.
+extra1, extra2, extra3 and extra5 ended with no marker within 45 minutes of their start, and extra0 with none after 7,995 s. extra4 (latch-up) was still running when this record was written, after two hours and twenty minutes.
