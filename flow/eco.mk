@@ -20,6 +20,10 @@ export ECO_CLOCK_DELAY_CELL = sg13g2_buf_2
 
 # The final round reads the test clock plan of the shift round's database
 export ECO_TEST_CLOCK_PLAN = 5_3_eco_test_clock.txt
+
+# Longest span of wire that one buffer of a test clock delay chain drives, in um
+# One sg13g2_buf_8 that drove about 1,400 um reached the far end at 0.319 ns against the 0.3 ns limit (shift, slow, clean build of commit 83976b2), so a span of at most 800 um is about half that wire.
+export ECO_CLOCK_SPAN_UM = 800
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Capacitance scale of the kit's extraction rules at each corner, as the sign-off timing reads them

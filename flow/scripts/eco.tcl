@@ -150,12 +150,65 @@ for {set pass 1} {$mode eq "func" && !$final_round && $pass <= 3} {incr pass} {
   }
 }
 
+# Delay a clock pin at its net's driver, with repeaters on the wire from there to the pin
+# The obs mux stands on the south edge, about 1.4 mm of wire from the repair buffer that drives its test clock branch. With the delay buffers at the mux, the first of them took that wire from the driver; with them at the driver, the last one drove it alone. Either way the edge reached the far end at 0.319 ns against the 0.3 ns clock transition limit (shift, slow; clean builds of commits eec6b6f and 83976b2). Repeaters of the same cell, evenly spaced on the straight line from the driver to the pin, keep each span of wire within ECO_CLOCK_SPAN_UM.
+# Antenna diodes that earlier rounds put on the pin's wire stay on the driver's net when the pin leaves it, and would keep its long wire: those nearer the pin than the driver move to the pin's new net.
+proc delay_pin_with_repeaters {iterm stages master_name span_um} {
+  set source_net [$iterm getNet]
+  set driver_location {}
+  foreach other [$source_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver_location [[$other getInst] getLocation]
+    }
+  }
+  if {[llength $driver_location] != 2} {
+    error "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driving cell on its net"
+  }
+  lassign $driver_location driver_x driver_y
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set dbu [$::block getDbUnitsPerMicron]
+  set length [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+  set repeaters [expr {max(0, int(ceil($length / $span_um)) - 1)}]
+  delay_pin_at_driver $iterm $stages $master_name
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set fraction [expr {double($i) / ($repeaters + 1)}]
+    set x [expr {round($driver_x + $fraction * ($pin_x - $driver_x))}]
+    set y [expr {round($driver_y + $fraction * ($pin_y - $driver_y))}]
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        error "a repeater for [[$iterm getInst] getName] would stand inside [$macro getName]"
+      }
+    }
+    [buffer_before $iterm $master_name] setLocation $x $y
+  }
+  set diodes 0
+  foreach other [$source_net getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+      $other disconnect
+      $other connect [$iterm getNet]
+      incr diodes
+    }
+  }
+  puts [format "Test clock into %s: %d delay buffers at the driver, %d repeaters on %.0f um of wire, %d antenna diodes moved to the pin's net" \
+    [[$iterm getInst] getName] $stages $repeaters $length $diodes]
+}
+
 # Delay the test clock branches that the plan names
 if {$final_round} {
   set plan [open $::env(FLOW_DIR)/$::env(ECO_TEST_CLOCK_PLAN)]
   foreach {domain stages} [read $plan] {
     if {$stages > 0} {
-      delay_pin_at_driver [[$block findInst u_clocks.u_${domain}_mux.u_cell] findITerm A1] $stages sg13g2_buf_8
+      delay_pin_with_repeaters [[$block findInst u_clocks.u_${domain}_mux.u_cell] findITerm A1] $stages sg13g2_buf_8 $::env(ECO_CLOCK_SPAN_UM)
     }
   }
   close $plan
