@@ -41,7 +41,8 @@ CLOCK_KEY := $(call content_key,flow/clock_route.mk flow/scripts/cts.tcl flow/sc
 ROUTE_KEY := $(call content_key,flow/route.mk flow/scripts/global_route.tcl flow/scripts/macro_loads.tcl,$(CLOCK_KEY))
 DETAIL_KEY := $(call content_key,flow/scripts/detail_route.tcl,$(ROUTE_KEY))
 ECO_KEY := $(call content_key,flow/eco.mk flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_test_clock.tcl,$(DETAIL_KEY))
-FINAL_KEY := $(call content_key,flow/scripts/final.tcl,$(ECO_KEY))
+HOLD_KEY := $(call content_key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/eco.mk,eco_hold $(ECO_KEY))
+FINAL_KEY := $(call content_key,flow/scripts/final.tcl,$(HOLD_KEY))
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 
@@ -77,7 +78,7 @@ define report_clocks
 	done
 endef
 
-.PHONY: synth floorplan place cts-trial cts grt route eco final flow-ci check-floorplan check-floorplan-negative image image-routed power-sources check-power-sources clean-flow
+.PHONY: synth floorplan place cts-trial cts grt route eco eco-hold final flow-ci check-floorplan check-floorplan-negative image image-routed power-sources check-power-sources clean-flow
 
 synth: $(STAMP_DIR)/synth-$(SYNTH_KEY)
 floorplan: $(STAMP_DIR)/floorplan-$(FLOORPLAN_KEY)
@@ -87,6 +88,7 @@ cts: $(STAMP_DIR)/cts-$(CLOCK_KEY)
 grt: $(STAMP_DIR)/grt-$(ROUTE_KEY)
 route: $(STAMP_DIR)/route-$(DETAIL_KEY)
 eco: $(STAMP_DIR)/eco-$(ECO_KEY)
+eco-hold: $(STAMP_DIR)/eco_hold-$(HOLD_KEY)
 final: $(STAMP_DIR)/final-$(FINAL_KEY)
 
 $(STAMP_DIR)/synth-$(SYNTH_KEY):
@@ -136,8 +138,16 @@ $(STAMP_DIR)/eco-$(ECO_KEY): $(STAMP_DIR)/route-$(DETAIL_KEY)
 	@grep -hE "^5_3_eco|^ECO|^Test clock" $(LOG_DIR)/eco_func.log $(LOG_DIR)/eco_shift.log $(LOG_DIR)/eco_test_clock.log $(LOG_DIR)/eco_final.log
 	@touch $@
 
+# A last shift round on the database of the final round
+# The final round puts the test clock plan's delay buffers in front of the obs and reg muxes, which delays those domains in shift alone, after the shift round has repaired shift hold. With the obs chain's repeater, sign-off then read shift hold at -0.006 ns at the slow corner from obs_i[10] to u_capture.obs_sample[26] (layout of commit 204aa18), whose input delay counts from a clk_core register while the register's clock comes through the obs chain. This round extracts the final round's wires and runs the shift round again on them: slew, capacitance and hold in shift, with a reroute of what it changed.
+$(STAMP_DIR)/eco_hold-$(HOLD_KEY): $(STAMP_DIR)/eco-$(ECO_KEY)
+	$(call run_stage,extract_eco,EXTRACT_INPUT=5_3_eco $(OPENROAD) flow/scripts/extract.tcl)
+	$(call run_stage,eco_hold,ECO_MODE=shift ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco_hold $(OPENROAD) flow/scripts/eco.tcl)
+	@grep -hE "^5_3_eco|^ECO" $(LOG_DIR)/eco_hold.log
+	@touch $@
+
 # Final database and GDS, merged with the kit's cell and memory layouts by the ORFS stream-out
-$(STAMP_DIR)/final-$(FINAL_KEY): $(STAMP_DIR)/eco-$(ECO_KEY)
+$(STAMP_DIR)/final-$(FINAL_KEY): $(STAMP_DIR)/eco_hold-$(HOLD_KEY)
 	@mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 	$(call run_stage,final,$(OPENROAD) flow/scripts/final.tcl)
 	$(call run_stage,gds,$(ORFS) do-gds)

@@ -1,6 +1,6 @@
 # Final database, DEF for the GDS, and extracted parasitics
 
-set stage_input $::env(FLOW_DIR)/5_3_eco.odb
+set stage_input $::env(FLOW_DIR)/5_4_eco_hold.odb
 source flow/scripts/open_design.tcl
 source $::env(RC_TCL)
 set block [ord::get_db_block]
