@@ -139,7 +139,7 @@ $(STAMP_DIR)/eco-$(ECO_KEY): $(STAMP_DIR)/route-$(DETAIL_KEY)
 	@touch $@
 
 # A last shift round on the database of the final round
-# The final round puts the test clock plan's delay buffers in front of the obs and reg muxes, which delays those domains in shift alone, after the shift round has repaired shift hold. With the obs chain's repeater, sign-off then read shift hold at -0.006 ns at the slow corner from obs_i[10] to u_capture.obs_sample[26] (layout of commit 204aa18), whose input delay counts from a clk_core register while the register's clock comes through the obs chain. This round extracts the final round's wires and runs the shift round again on them: slew, capacitance and hold in shift, with a reroute of what it changed.
+# The final round puts the test clock plan's delay buffers in front of the obs and reg muxes, which delays those domains in shift alone, after the shift round has repaired shift hold. Shift input delays count from a register at the mean clk_test arrival, so the inputs of the delayed domains lose hold slack: without this round, sign-off read -0.006 ns at slow from obs_i[10] to u_capture.obs_sample[26] (layout of commit 204aa18). This round extracts the final round's wires and runs the shift round again on them: slew, capacitance and hold in shift, with a reroute of what it changed.
 $(STAMP_DIR)/eco_hold-$(HOLD_KEY): $(STAMP_DIR)/eco-$(ECO_KEY)
 	$(call run_stage,extract_eco,EXTRACT_INPUT=5_3_eco $(OPENROAD) flow/scripts/extract.tcl)
 	$(call run_stage,eco_hold,ECO_MODE=shift ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco_hold $(OPENROAD) flow/scripts/eco.tcl)

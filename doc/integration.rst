@@ -3,8 +3,8 @@ Integration notes
 
 Nahanni-DPD is a hard block, ``nahanni_dpd``, in IHP SG13G2.
 It is flat, contains six kit SRAMs, and takes its supply on TopMetal1 straps that your TopMetal2 straps cross.
-Unless a table names another source, every figure here comes from the clean build of commit 83976b2: ``make signoff`` from a fresh clone with an empty build folder, and its sign-off run (run record Clean sign-off run of commit 83976b2).
-That build is signed off by the sign-off command, with one own check open (clock slew, see Not run and estimated), so it is not a release. Release 1.0 (commit 4e98e0b) has its own notes at its tag.
+Unless a table names another source, every figure here comes from the build of commit 0a5646c: ``make signoff`` with an empty build folder, each stage run once, and its sign-off run (run record Sign-off run of the test clock repeater and the last shift round).
+That build is signed off by the sign-off command, and the own checks, the scan shift test and the reset check pass on it. No release has been made from it; release 1.0 (commit 4e98e0b) has its own notes at its tag.
 Figures are kept in tables so that you can replace them from a later run.
 
 Outline and keep-out
@@ -180,7 +180,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 Balance your tree against the block's insertion delay from each clock pin to its registers.
-The figures below are the mean of each register's early and late rise arrival, from the own clock checks (``make signoff-own``) on the final database of the clean run of commit 83976b2, with the sign-off command's extraction of each corner.
+The figures below are the mean of each register's early and late rise arrival, from the own clock checks (``make signoff-own``) on the final database of the build of commit 0a5646c, with the sign-off command's extraction of each corner.
 The port budgets count from the mean register arrival that the sign-off command measures, given in the last column.
 The macros' clock pins are clocked up to 0.22 ns ahead of the registers on purpose and are left out.
 
@@ -199,21 +199,21 @@ The macros' clock pins are clocked up to 0.22 ns ahead of the registers on purpo
      - 11,693
      - 1.963
      - 1.761
-     - 2.316
+     - 2.315
      - 1.963
    * - clk_core, func
      - typical
      - 11,693
      - 1.267
      - 1.136
-     - 1.484
+     - 1.483
      - 1.267
    * - clk_core, func
      - fast
      - 11,693
      - 0.876
      - 0.785
-     - 1.012
+     - 1.011
      - 0.876
    * - clk_tx, func
      - slow
@@ -239,37 +239,37 @@ The macros' clock pins are clocked up to 0.22 ns ahead of the registers on purpo
    * - clk_obs, func
      - slow
      - 97
-     - 0.909
-     - 0.893
-     - 0.937
-     - 0.909
+     - 0.905
+     - 0.889
+     - 0.936
+     - 0.905
    * - clk_obs, func
      - typical
      - 97
-     - 0.571
-     - 0.560
-     - 0.591
-     - 0.571
+     - 0.569
+     - 0.559
+     - 0.590
+     - 0.569
    * - clk_obs, func
      - fast
      - 97
      - 0.376
      - 0.368
-     - 0.391
+     - 0.390
      - 0.376
    * - clk_reg, func
      - slow
      - 100
-     - 0.723
+     - 0.722
      - 0.718
      - 0.729
-     - 0.723
+     - 0.722
    * - clk_reg, func
      - typical
      - 100
      - 0.459
      - 0.455
-     - 0.465
+     - 0.464
      - 0.459
    * - clk_reg, func
      - fast
@@ -281,30 +281,30 @@ The macros' clock pins are clocked up to 0.22 ns ahead of the registers on purpo
    * - clk_test, shift
      - slow
      - 12,034
-     - 1.977
-     - 1.744
-     - 2.333
-     - 1.977
+     - 1.978
+     - 1.745
+     - 2.332
+     - 1.978
    * - clk_test, shift
      - typical
      - 12,034
      - 1.273
-     - 1.110
-     - 1.492
+     - 1.111
+     - 1.491
      - 1.273
    * - clk_test, shift
      - fast
      - 12,034
      - 0.882
-     - 0.755
-     - 1.019
+     - 0.756
+     - 1.018
      - 0.882
 
 clk_core and clk_tx alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints define clk_core and clk_tx at their pins with aligned rising edges, and every path between the two clocks is timed in both directions with that alignment.
-Inside the block the two trees are matched on every path between them: the widest gap between a launching and a capturing register's clock arrival is 0.314 ns at slow, 0.196 ns typical and 0.129 ns fast, against a limit of 0.5 ns (``make signoff-own``).
+Inside the block the two trees are matched on every path between them: the widest gap between a launching and a capturing register's clock arrival is 0.315 ns at slow, 0.196 ns typical and 0.129 ns fast, against a limit of 0.5 ns (``make signoff-own``).
 You must deliver a clk_tx rising edge to its pin at the same time as the corresponding clk_core edge to its pin.
 Any offset between the two pins is taken from the slack of the crossing paths, so it must stay inside the window below at every corner.
 
@@ -323,7 +323,7 @@ A clk_tx edge that comes late uses up the hold slack of the clk_core to clk_tx p
    * - slow
      - 1.015
      - 0.393
-     - 3.162, 1.015
+     - 3.161, 1.015
      - 2.856, 0.393
    * - typical
      - 0.580
@@ -437,7 +437,7 @@ The effect of each reset on the other domains is described in the interface spec
 Power
 -----
 
-The sign-off command measured 103.0 mW at the typical corner (1.2 V, 25 C) in func mode, on the clean run of commit 83976b2.
+The sign-off command measured 103.0 mW at the typical corner (1.2 V, 25 C) in func mode, on the build of commit 0a5646c.
 The activity comes from the bench's workload test (test=workload), which runs one refit of the 448-row workload case and reads every window word, over 1.58 ms of simulated time with every clock at its sign-off period.
 The figure is an average over capture, alignment, solve and publish, so refits that follow each other more closely, or longer idle times, change it.
 
@@ -508,7 +508,7 @@ Timing exceptions
 -----------------
 
 Every exception of the two modes is listed below with the reason written beside it in the constraints.
-The counts were taken on the final database of the clean run of commit 83976b2 with ``flow/scripts/count_exceptions.tcl``, one OpenROAD session a mode at the slow corner, with case analysis applied and the path exceptions counted before they are applied.
+The counts were taken on the final database of the build of commit 0a5646c with ``flow/scripts/count_exceptions.tcl``, one OpenROAD session a mode at the slow corner, with case analysis applied and the path exceptions counted before they are applied.
 A path count is the number of timing endpoints that the exception's -from and -to objects reach, and a case analysis count is the number of cell input pins that the constant reaches.
 The endpoint counts of the path exceptions add up to 172, the sign-off command's figure of excepted endpoints.
 Run it once a mode, and name the final database with ``COUNT_DB`` if it is not the one in build/flow:
@@ -621,7 +621,7 @@ Views
 It reads the database named by ``VIEWS_DB``, which is the flow's own build folder unless you give another on the command line, and then it takes the database as it stands without running the flow.
 The abstract, the constraints and the models are read back and checked as they are written, and ``make views-test``, given the same ``VIEWS_DB``, shows each of those checks failing on a broken input.
 The GDS, netlists and SPEF files are written or copied without a check of their own.
-A run takes about 11 minutes on four threads (683 s in the clean run of commit 83976b2) and under 2.5 GB, most of it in timing the project's own constraints at three corners.
+A run takes about 11 minutes on four threads (677 s in the build of commit 0a5646c) and under 2.5 GB, most of it in timing the project's own constraints at three corners.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +682,7 @@ Model accuracy
 
 The read-back places the block in a one-instance wrapper with the abstract and a model, times it with the block's clocks, exceptions, derates, drivers, loads and budgets, and compares each port's worst slack with the flat block's at the same corner.
 It fails if a model cannot be read, a port is missing or a port is timed on one side only.
-The figures below are the largest differences in a port group, from the ``make views`` step of the clean run of commit 83976b2 (build/views/readback.txt).
+The figures below are the largest differences in a port group, from the ``make views`` step of the build of commit 0a5646c (build/views/readback.txt).
 
 .. list-table::
    :header-rows: 1
@@ -693,16 +693,16 @@ The figures below are the largest differences in a port group, from the ``make v
      - Resets, model less block (ns)
    * - slow
      - -0.009 to +0.019
-     - +0.053 to +0.193
-     - +0.765 to +1.922
+     - +0.055 to +0.193
+     - +0.764 to +1.922
    * - typical
-     - -0.004 to +0.010
-     - +0.034 to +0.116
+     - -0.005 to +0.010
+     - +0.036 to +0.116
      - +0.484 to +1.240
    * - fast
      - -0.002 to +0.005
-     - +0.023 to +0.079
-     - +0.321 to +0.860
+     - +0.026 to +0.079
+     - +0.320 to +0.860
 
 The clock-to-output arcs take the derates at the chip and match the block within 19 ps.
 The setup and hold arcs of the inputs are constraints, which a derate does not scale, so every input reads more slack through the model than in the block, for setup and for hold.
@@ -718,7 +718,7 @@ On the final database of a working build of this flow, the flow's reading gave f
 Not run and estimated
 ---------------------
 
-The sign-off command's verdict on the clean build of commit 83976b2 is SIGNOFF PASS, and the project's own checks, the scan shift test and the reset check pass, except the clock slew check (below).
+The sign-off command's verdict on the build of commit 0a5646c is SIGNOFF PASS, and the project's own checks, the scan shift test and the reset check pass.
 The items below were left out of that run, rest on an estimate or are open.
 The QR solver misses its accuracy target on 32 of 68 random draws of the workload's signal and noise (worst coefficient error -28.9 dB against -40 dB, bit-exact model, python3 model/accuracy.py); this does not change the block's interface or timing, and the README lists it as an open item.
 
@@ -728,7 +728,7 @@ The QR solver misses its accuracy target on 32 of 68 random draws of the workloa
    * - Item
      - Status
    * - Kit extra rule decks
-     - Run on the final GDS of the clean build of commit 83976b2: extra0, extra1, extra2, extra3 and extra5 ended with no marker (extra0 in 7,995 s), and extra4 (latch-up) had not finished when these notes were written. All six were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, before the clock entry and the die moved (run record Extra rule decks on the final GDS)
+     - Started on the final GDS of the build of commit 0a5646c after its sign-off run: extra1 ended with no marker, and extra0, extra2, extra3, extra4 and extra5 had not ended when these notes were written. On the final GDS of the build of commit 83976b2, with the same routing before the last two ECO rounds, extra0, extra1, extra2, extra3 and extra5 ended with no marker. All six were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, before the clock entry and the die moved (run record Extra rule decks on the final GDS)
    * - Density rules
      - Not checked, because the block carries no metal fill and fill is placed at chip level
    * - Inside the SRAMs
@@ -744,7 +744,7 @@ The QR solver misses its accuracy target on 32 of 68 random draws of the workloa
    * - Scan
      - Shift only, with no capture test, ATPG patterns or fault coverage
    * - Clock slew
-     - Every pin of each clock tree is checked against the constraints' 0.3 ns transition limit in both modes at slow, typical and fast (make signoff-own). Open: the test clock's input of the obs mux (u_clocks.u_obs_mux.u_cell/A1) reads 0.319 ns in shift at slow in the clean run of commit 83976b2, listed in signoff/pending; every other clock pin is within the limit
+     - Every pin of each clock tree is checked against the constraints' 0.3 ns transition limit in both modes at slow, typical and fast (make signoff-own), and every pin is within it (worst 0.259 ns at clkgates_23/A, slow). The test clock's chain to the obs mux has a repeater on its 1,372 um wire and drives the mux's A1 at about 0.12 ns in shift at slow
    * - Clock domain crossings in shift
      - Not searched, because shift mode only shifts the chains
    * - Views read-back

@@ -17,6 +17,15 @@ Hold, overflow and DRC are blank where the run stopped before the stage that mea
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 2026-12-27-signoff-test-clock-repeater
+     - commit 0a5646c from an empty build folder, each stage run once (up to detailed routing from the checkout of f032444, the ECO rounds of 204aa18); the layout of 204aa18 alone failed shift hold by 0.006 ns at slow
+     - sign-off (SIGNOFF PASS; own checks, scan and reset passed)
+     - +0.393 / +22.46 at sign-off
+     - 0
+     - +0.089 (func, fast)
+     - 0
+     - 0 router violations; main and wells decks clean
+     - 1,738,765 routed
    * - 2026-12-26-clean-signoff-83976b2
      - clean run of commit 83976b2, resumed at commit 4632b3c after the feed point check
      - sign-off (SIGNOFF PASS; own clock_slew failed)

@@ -7,30 +7,28 @@ It is one flat block, `nahanni_dpd`, in IHP SG13G2 with six kit SRAMs, and its m
 
 ![Routed layout](runs/nahanni_dpd_routed.png)
 
-The picture shows the routed block of the clean run of commit 83976b2: placed cells shaded by unit, the six memories and the PLL keep-out outlined, and the clock trunks in red, with the rest of the routing left out. The capture buffers and the correlation profile sit on the south edge, the factor banks on the north edge and the aligned buffer on the east edge under the PLL keep-out.
+The picture shows the routed block of the sign-off run of commit 0a5646c: placed cells shaded by unit, the six memories and the PLL keep-out outlined, and the clock trunks in red, with the rest of the routing left out. The capture buffers and the correlation profile sit on the south edge, the factor banks on the north edge and the aligned buffer on the east edge under the PLL keep-out.
 
 ## Status
 
 Release 1.0 (commit 4e98e0b, tag v1.0) is the last release, and it rebuilds from its tag with `git checkout v1.0` and `make signoff`.
-Main is laid out again and signed off by the sign-off command, but one own check fails, so main is not a release.
+Main is laid out again and signed off by the sign-off command, and its own checks, the scan shift test and the reset check pass. No release has been made from main.
 
-The clean `make signoff SIGNOFF_ARGS=--record` of commit 83976b2 ran from a fresh clone beside the specification's locked limits with an empty build folder, on eight threads (runs/2026-12-26-clean-signoff-83976b2.rst).
-Its first pass built the flow to GDS in 10,491 s of stage time and stopped at the feed point check, because the die follows the netlist and had shrunk by a few micrometres. Commit 4632b3c regenerates the feed points and changes no flow input, and the second pass in the same build folder ran the views, the sign-off command and the own checks.
-The sign-off command's verdict is SIGNOFF PASS, with 30 checks passed, the lock among them, and every figure in the table below is from that run.
-The own clock slew check fails: the test clock's input of the obs mux reads 0.319 ns in shift at the slow corner against the 0.3 ns clock transition limit, because the last buffer of the test clock plan's delay chain drives about 1.4 mm of wire to the mux alone (`clock_slew` in signoff/pending).
-Every other own check, the scan shift test and the reset check pass.
+`make signoff SIGNOFF_ARGS=--record` of commit 0a5646c ran with an empty build folder on eight threads (runs/2026-12-27-signoff-test-clock-repeater.rst).
+Its stages up to detailed routing ran from the checkout of commit f032444, whose inputs to those stages are the same, and its ECO rounds and later stages from commits 204aa18 and 0a5646c. Each stage ran once, so the build is the one that a clean checkout of 0a5646c gives.
+The sign-off command's verdict is SIGNOFF PASS, with 30 checks passed, the lock and rebuilt checks among them, and every figure in the table below is from that run.
+Every clock pin is within the 0.3 ns transition limit: the test clock plan's delay chain to the obs mux has a repeater on its 1,372 um wire, and a last shift round repairs the hold in shift that the chains take from the obs and reg domains.
 
 Main differs from release 1.0 in these ways:
 
 - RTL (commit 83976b2): PEAK, GAIN and ALIGNED_RANGE read a copy of the alignment's results that loads when the alignment ends, so a read during ALIGN gives the previous or the final value. coef_valid and coef_swap reset on the clock, so a swap launched at the clk_tx edge at which the related reset asserts is shown for its whole cycle, and the refit that reports it as published has shown it. The bench tests align_registers and swap_reset fail on the RTL before this commit and pass on it (doc/verification.rst).
 - PLL clock entry: clk_core, clk_tx and clk_test enter on the north edge at x 1811.52 to 1813.44 um, within 40 um of the keep-out's halo, where release 1.0 had them about 595 um further west. The clock muxes are fixed at the entry, clk_core and clk_tx run on buffered trunks to the centres of their loads, the clock gates have a tree of their own, and gates more than one buffer stage deeper than the median hang from a buffer of their own (runs/2026-12-25-pll-entry-clock-trees.rst).
 - Outline: the floorplan sizes the die for 52% utilization of the netlist, which gives 2304.00 x 1772.82 um (release 1.0: 2307.36 x 1776.60). The pins and straps moved with it, and 25 of the chip's VSS feed points fall off the top of the straps.
-- Flow: the extraction takes the via resistances of the kit's technology LEF, and the ECO rounds, the test clock plan and the views read each corner's capacitance scale, as the sign-off command does. Placement sizes up size-1 registers on loads over 80 fF and buffers memory inputs over 0.4 ns of slew.
+- Flow: the extraction takes the via resistances of the kit's technology LEF, and the ECO rounds, the test clock plan and the views read each corner's capacitance scale, as the sign-off command does. The test clock plan's delay chains have a repeater every 800 um of wire, and a last shift round repairs hold in shift after them. Placement sizes up size-1 registers on loads over 80 fF and buffers memory inputs over 0.4 ns of slew.
 - Checks: the constraints limit every clock's transition to 0.3 ns, and the clock slew check judges every pin of each tree against it. The own clock checks and the alignment window read the sign-off command's parasitics of each corner. The reset check requires every register with a reset to be known by the edges its domain's reset takes.
 
-Two targets are open, and signoff/pending lists each with its figure and cause:
+One target is open, and signoff/pending lists it with its figure and cause:
 
-- `clock_slew`: 0.319 ns at u_clocks.u_obs_mux.u_cell/A1 in shift at slow. Two placements of the test clock plan's buffers have missed it (the clean runs of commits eec6b6f and 83976b2). A fix needs a strong buffer or a repeater on the long wire and a new run of the ECO rounds.
 - `model_accuracy`: the fixed-point accuracy of the QR solver, which the sign-off command does not judge. The coefficient error misses -40 dB on 32 of 68 random draws (worst -28.9 dB). The cause and a fix that works in the bit-exact model are known (runs/2026-12-25-accuracy-budget.rst and runs/2026-12-25-accuracy-candidates.rst), and the RTL that carries it is not on main.
 
 The RTL was frozen at commit 952aeb3 for release 1.0 (runs/2026-12-24-rtl-comparison.rst).
@@ -38,21 +36,21 @@ Commit 83976b2 is the one RTL change since, for the two faults above, each shown
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,938 cycles, 239 a row | sign-off bench and goals, clean sign-off of commit 83976b2 (runs/2026-12-26-clean-signoff-83976b2.rst) |
+| Solve of a 448-row snapshot | at most 119,999 clk_core cycles (1 ms) | 106,938 cycles, 239 a row | sign-off bench and goals, sign-off run of commit 0a5646c (runs/2026-12-27-signoff-test-clock-repeater.rst) |
 | Outline | die area at most 4,120,000 um2 | 2304.00 x 1772.82 um, 4,084,577 um2 | sign-off goals, same run |
-| Setup, func, sign-off | 0 at slow, typical and fast | +0.393 ns slow, +3.369 typical, +5.012 fast | sign-off slack, same run |
+| Setup, func, sign-off | 0 at slow, typical and fast | +0.393 ns slow, +3.369 typical, +5.011 fast | sign-off slack, same run |
 | Setup, shift, sign-off | 0 | +22.463 ns slow (recovery; setup +22.738) | same |
-| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.158 slow, +0.131 typical, +0.093 fast; shift +0.055, +0.032, +0.018 | same |
-| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.316 ns, clk_tx 1.686, clk_obs 0.937, clk_reg 0.729 (func, slow); clk_test 2.333 in shift at slow | make signoff-own, same run |
-| Clock skew within a domain | at most 0.6 ns | clk_core 0.556 ns, clk_tx 0.086, clk_test 0.589 in shift (slow, the worst corner) | same |
-| Clock transition at every clock pin | at most 0.3 ns | 0.319 ns at the obs mux's test clock input in shift at slow (open); every functional tree within it, worst 0.259 ns (clk_core, slow) | same |
-| clk_core/clk_tx clock match on every path between them | within 0.5 ns | worst of 1,176 register pairs 0.314 ns slow, 0.196 typical, 0.129 fast (u_control.publish to u_coef.next_index[1]) | same |
-| Hold buffers | at most 8% of cell area | 1.642% (1,748 cells), of which 1.311% (1,396 cells) on hold paths from clk_core to clk_core in func | same |
+| Hold, sign-off, both modes | 0 with 50 ps uncertainty | func +0.156 slow, +0.130 typical, +0.089 fast; shift +0.243, +0.149, +0.097 | same |
+| Clock insertion delay, latest register | at most 2.7 ns | clk_core 2.315 ns, clk_tx 1.686, clk_obs 0.936, clk_reg 0.729 (func, slow); clk_test 2.332 in shift at slow | make signoff-own, same run |
+| Clock skew within a domain | at most 0.6 ns | clk_core 0.555 ns, clk_tx 0.086, clk_test 0.587 in shift (slow, the worst corner) | same |
+| Clock transition at every clock pin | at most 0.3 ns | every pin within it in both modes at every corner; worst 0.259 ns at clkgates_23/A (clk_core in func and clk_test in shift, slow) | same |
+| clk_core/clk_tx clock match on every path between them | within 0.5 ns | worst of 1,176 register pairs 0.315 ns slow, 0.196 typical, 0.129 fast (u_control.publish to u_coef.next_index[1]) | same |
+| Hold buffers | at most 8% of cell area | 1.647% (1,754 cells), of which 1.313% (1,398 cells) on hold paths from clk_core to clk_core in func | same |
 | Utilization | at most 70%; 52% at the floorplan | 60.82% routed; 52.07% at the floorplan | same |
 | Static IR drop | at most 3% a rail | 0.110% at most (VDD), 0.108% (VSS), fed at 674 points | sign-off ir, same run |
 | Power | | 103.0 mW at the typical corner with the workload's activity | sign-off power, same run |
 | Electrical (slew, capacitance, fanout) | the Liberty limits | no pin over a limit in either mode at any corner | sign-off electrical, same run |
-| Design rules | kit decks clean, no waiver | main and wells decks clean; extra rule decks extra0, 1, 2, 3 and 5 clean on this GDS, extra4 not finished (see Release); density not checked (below) | sign-off drc, same run |
+| Design rules | kit decks clean, no waiver | main and wells decks clean; extra rule deck extra1 clean on this GDS, the other five not finished (see Release); density not checked (below) | sign-off drc, same run |
 | LVS, routing opens and shorts, antennas | clean | passed; router 0 violations | sign-off lvs, routing and antenna, same run |
 | RTL against the layout netlist | equal | passed: 37,950 points, 530 of them on 20,000 random cycles | sign-off rtl, same run |
 | Scan chains | none over 1,000 flops; shift through every chain | 16 chains, the 13 on clk_core at most 899 flops; shift test passed on the final netlist | make test-scan, same run |
@@ -92,7 +90,8 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 | `make cts` | the clock trees of both modes, then setup and hold repair at the slow and fast corners |
 | `make grt` | global routing, with repair on its parasitics |
 | `make route` | detailed routing, antenna repair and fill |
-| `make eco` | extraction, then the timing ECO on the routed database in three rounds, each on the wires that the round before routed, with a reroute and antenna repair: port buffers, slew and capacitance, early clock pins, setup and hold in func; slew, capacitance and hold in shift; then test clock balance, slew, capacitance, setup to a wider margin and hold in func again |
+| `make eco` | extraction, then the timing ECO on the routed database in three rounds, each on the wires that the round before routed, with a reroute and antenna repair: port buffers, slew and capacitance, early clock pins, setup and hold in func; slew, capacitance and hold in shift; then test clock balance, slew, capacitance, setup to a wider margin and hold in func again; the test clock plan's delay buffers stand at the driver of each mux pin's net, with a repeater every 800 um of wire from there to the mux |
+| `make eco-hold` | a last shift round on the final round's extracted wires: slew, capacitance and hold in shift, since the test clock plan delays the obs and reg domains in shift after the shift round, with a reroute of what it changed |
 | `make final` | final report, DEF, netlist, SPEF and GDS |
 | `make power-sources` | writes signoff/power_sources.toml, the IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps |
 | `make check-power-sources` | fails if the committed feed points no longer match the final grid |
@@ -110,7 +109,7 @@ It takes about 15 minutes on 8 threads; the full flow and sign-off are not part 
 
 A stage is redone when the content of its inputs changes, and `FLOW_DIR` chooses its build folder.
 Build products go to `build/`, which can be a link to a folder elsewhere.
-A full build to GDS took 10,491 s of stage time on eight threads in the clean run of commit 83976b2, most of it in detailed routing (3,214 s) and the three ECO rounds (5,511 s), and the views, the sign-off command, the own checks, the scan shift test and the reset check another 3,764 s (runs/2026-12-26-clean-signoff-83976b2.rst).
+A full build to GDS took 12,852 s of stage time on eight threads in the sign-off run of commit 0a5646c, most of it in detailed routing (4,001 s), the three ECO rounds (5,893 s) and the last shift round (955 s), and the views another 677 s (runs/2026-12-27-signoff-test-clock-repeater.rst).
 
 ## Sign-off
 
@@ -130,14 +129,14 @@ Release 1.0 is commit 4e98e0b (tag v1.0): the RTL frozen at commit 952aeb3, the 
 `signoff run signoff/nahanni_dpd.toml --release` on the database of its clean sign-off gave SIGNOFF PASS, with 31 checks passed, the lock of the specification's limits, the committed views and the recorded figures among them (runs/2026-12-25-release.rst).
 Its accuracy miss is the same as main's, since the solver's arithmetic has not changed.
 
-Main is not a release, because its clock slew check fails (see Status).
-views/ on main holds the LEF and func Liberty models that `make views` built and read back in the clean run of commit 83976b2, and the sign-off configuration holds them to the ones just built with its rebuilt check.
-runs/signoff.csv holds the figures that run recorded, and `signoff run signoff/nahanni_dpd.toml --release` on that database at commit c9196ea gave SIGNOFF PASS with 31 checks, the committed views and the recorded figures among them.
-The kit's extra rule decks were started on that run's final GDS. Five of the six (extra0, extra1, extra2, extra3 and extra5) ended with no marker, and extra4 (latch-up) had not finished when this README was written. On release 1.0's layout all six were clean on the GDS of the clean build of commit 4bcd6bb, with the same routing before the ECO.
+No release has been made from main, although its sign-off run passes every check (see Status).
+views/ on main holds the LEF and func Liberty models that `make views` built and read back in the sign-off run of commit 0a5646c, and the sign-off configuration holds them to the ones just built with its rebuilt check.
+runs/signoff.csv holds the figures that run recorded. `signoff run signoff/nahanni_dpd.toml --release` on that database, which also compares the committed views and the recorded figures, had not ended when this README was written.
+The kit's extra rule decks were started on that run's final GDS after its sign-off run: extra1 ended with no marker, and the other five had not ended when this README was written. On release 1.0's layout all six were clean on the GDS of the clean build of commit 4bcd6bb, with the same routing before the ECO.
 
 The views are built by `make views`, which `make signoff` runs after the flow, and go to build/views: GDS, abstract LEF, netlists with and without supply pins, SPEF at each corner, an SDC for each mode with every value resolved, func-mode Liberty at slow, typical and fast with port budgets, and the read-back report.
 `make views VIEWS_DB=folder` builds them from another final database without running the flow.
-The integration notes (doc/integration.rst) give the outline, pins, power feed, clocks, budgets, resets, scan, exceptions and what was estimated, for the build of commit 83976b2.
+The integration notes (doc/integration.rst) give the outline, pins, power feed, clocks, budgets, resets, scan, exceptions and what was estimated, for the build of commit 0a5646c.
 
 `make signoff` rebuilds everything from a clean checkout, in about four hours on eight threads.
 
