@@ -15,7 +15,7 @@ Release 1.0 (commit 4e98e0b, tag v1.0) is the last release, and it rebuilds from
 Main is laid out again and signed off by the sign-off command, and its own checks, the scan shift test and the reset check pass. No release has been made from main.
 
 `make signoff SIGNOFF_ARGS=--record` of commit 0a5646c ran with an empty build folder on eight threads (runs/2026-12-27-signoff-test-clock-repeater.rst).
-Its stages up to detailed routing ran from the checkout of commit f032444, whose inputs to those stages are the same, and its ECO rounds and later stages from commits 204aa18 and 0a5646c. Each stage ran once, so the build is the one that a clean checkout of 0a5646c gives.
+Its stages up to detailed routing ran from the checkout of commit f032444, whose inputs to those stages are the same, and its ECO rounds and later stages from commits 204aa18 and 0a5646c. Each stage ran once, on the inputs that commit 0a5646c gives it.
 The sign-off command's verdict is SIGNOFF PASS, with 30 checks passed, the lock and rebuilt checks among them, and every figure in the table below is from that run.
 Every clock pin is within the 0.3 ns transition limit: the test clock plan's delay chain to the obs mux has a repeater on its 1,372 um wire, and a last shift round repairs the hold in shift that the chains take from the obs and reg domains.
 
