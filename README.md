@@ -131,7 +131,7 @@ Its accuracy miss is the same as main's, since the solver's arithmetic has not c
 
 No release has been made from main, although its sign-off run passes every check (see Status).
 views/ on main holds the LEF and func Liberty models that `make views` built and read back in the sign-off run of commit 0a5646c, and the sign-off configuration holds them to the ones just built with its rebuilt check.
-runs/signoff.csv holds the figures that run recorded. `signoff run signoff/nahanni_dpd.toml --release` on that database, from the checkout at commit fbc7de4, gave SIGNOFF PASS with 31 checks, the committed views (rebuilt, 5 items) and the recorded figures (record, 17 items) among them.
+runs/signoff.csv holds the figures that run recorded. `signoff run signoff/nahanni_dpd.toml --release` on that database, with the views, recorded figures and pending list that commit fbc7de4 holds, gave SIGNOFF PASS with 31 checks, the committed views (rebuilt, 5 items) and the recorded figures (record, 17 items) among them.
 The kit's extra rule decks were started on that run's final GDS after its sign-off run: extra1, extra2 and extra5 ended with no marker, and extra0, extra3 and extra4 had not ended when this README was written. On release 1.0's layout all six were clean on the GDS of the clean build of commit 4bcd6bb, with the same routing before the ECO.
 
 The views are built by `make views`, which `make signoff` runs after the flow, and go to build/views: GDS, abstract LEF, netlists with and without supply pins, SPEF at each corner, an SDC for each mode with every value resolved, func-mode Liberty at slow, typical and fast with port budgets, and the read-back report.
