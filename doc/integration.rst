@@ -728,7 +728,7 @@ The QR solver misses its accuracy target on 32 of 68 random draws of the workloa
    * - Item
      - Status
    * - Kit extra rule decks
-     - Started on the final GDS of the build of commit 0a5646c after its sign-off run: extra1, extra2 and extra5 ended with no marker, and extra0, extra3 and extra4 had not ended when these notes were written. On the final GDS of the build of commit 83976b2, with the same routing before the last two ECO rounds, extra0, extra1, extra2, extra3 and extra5 ended with no marker. All six were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, before the clock entry and the die moved (run record Extra rule decks on the final GDS)
+     - Started on the final GDS of the build of commit 0a5646c after its sign-off run: extra1, extra2, extra3 and extra5 ended with no marker, and extra0 and extra4 had not ended when these notes were written. On the final GDS of the build of commit 83976b2, with the same routing before the last two ECO rounds, extra0, extra1, extra2, extra3 and extra5 ended with no marker. All six were clean on the final GDS of the third pass and of the clean build of commit 4bcd6bb, before the clock entry and the die moved (run record Extra rule decks on the final GDS)
    * - Density rules
      - Not checked, because the block carries no metal fill and fill is placed at chip level
    * - Inside the SRAMs

@@ -50,7 +50,7 @@ Commit 83976b2 is the one RTL change since, for the two faults above, each shown
 | Static IR drop | at most 3% a rail | 0.110% at most (VDD), 0.108% (VSS), fed at 674 points | sign-off ir, same run |
 | Power | | 103.0 mW at the typical corner with the workload's activity | sign-off power, same run |
 | Electrical (slew, capacitance, fanout) | the Liberty limits | no pin over a limit in either mode at any corner | sign-off electrical, same run |
-| Design rules | kit decks clean, no waiver | main and wells decks clean; extra rule decks extra1, 2 and 5 clean on this GDS, extra0, 3 and 4 not finished (see Release); density not checked (below) | sign-off drc, same run |
+| Design rules | kit decks clean, no waiver | main and wells decks clean; extra rule decks extra1, 2, 3 and 5 clean on this GDS, extra0 and 4 not finished (see Release); density not checked (below) | sign-off drc, same run |
 | LVS, routing opens and shorts, antennas | clean | passed; router 0 violations | sign-off lvs, routing and antenna, same run |
 | RTL against the layout netlist | equal | passed: 37,950 points, 530 of them on 20,000 random cycles | sign-off rtl, same run |
 | Scan chains | none over 1,000 flops; shift through every chain | 16 chains, the 13 on clk_core at most 899 flops; shift test passed on the final netlist | make test-scan, same run |
@@ -132,7 +132,7 @@ Its accuracy miss is the same as main's, since the solver's arithmetic has not c
 No release has been made from main, although its sign-off run passes every check (see Status).
 views/ on main holds the LEF and func Liberty models that `make views` built and read back in the sign-off run of commit 0a5646c, and the sign-off configuration holds them to the ones just built with its rebuilt check.
 runs/signoff.csv holds the figures that run recorded. `signoff run signoff/nahanni_dpd.toml --release` on that database, with the views, recorded figures and pending list that commit fbc7de4 holds, gave SIGNOFF PASS with 31 checks, the committed views (rebuilt, 5 items) and the recorded figures (record, 17 items) among them.
-The kit's extra rule decks were started on that run's final GDS after its sign-off run: extra1, extra2 and extra5 ended with no marker, and extra0, extra3 and extra4 had not ended when this README was written. On release 1.0's layout all six were clean on the GDS of the clean build of commit 4bcd6bb, with the same routing before the ECO.
+The kit's extra rule decks were started on that run's final GDS after its sign-off run: extra1, extra2, extra3 and extra5 ended with no marker, and extra0 and extra4 had not ended when this README was written. On release 1.0's layout all six were clean on the GDS of the clean build of commit 4bcd6bb, with the same routing before the ECO.
 
 The views are built by `make views`, which `make signoff` runs after the flow, and go to build/views: GDS, abstract LEF, netlists with and without supply pins, SPEF at each corner, an SDC for each mode with every value resolved, func-mode Liberty at slow, typical and fast with port budgets, and the read-back report.
 `make views VIEWS_DB=folder` builds them from another final database without running the flow.
