@@ -107,4 +107,4 @@ Not run
 ``signoff run signoff/nahanni_dpd.toml --release`` on this database, with the views, recorded figures and pending list that commit fbc7de4 holds, gave ``SIGNOFF PASS nahanni_dpd: 31 passed``, with the committed views against the ones just built (rebuilt, 5 items) and the recorded figures (record, 17 items) among them.
 
 The kit's extra rule decks were started on the final GDS of this run after the sign-off command had ended, six at a time on six cores.
-extra1, extra2, extra3 and extra5 ended with no marker within 55 minutes of their start; extra0 and extra4 were still running when this record was written, after 75 minutes.
+extra1, extra2, extra3 and extra5 ended with no marker within 65 minutes of the run's start; extra0 and extra4 were still running 75 minutes after it, when this record was written.
